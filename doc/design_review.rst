@@ -1,0 +1,174 @@
+Wagtail-PIC design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan against the requirements added DR-28 to DR-32. Every finding below was folded into the plan (plan.rst) and the specification (interface.rst). The last column names the testbench run (``+test=NAME``), script or flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - The combiner started a fixed 270 cycles after the pulse and then ran while input kept coming. The last 270 samples of a pulse waited for the next transmit, and a 27-cycle input gap inside a segment made the output use a lag that did not exist yet.
+     - A sample is issued when its segment's lag is known, its taps are stored (or the pulse has ended) and ``hf_ready`` allows. The start of a pulse waits for line 3's first lag, and the tail drains at one per cycle without input.
+     - ``bubbles`` (200-cycle gap after the first second-pulse sample, idle after the last), ``workload`` latency figures
+   * - DR-2
+     - high
+     - Nothing set or exported the phase of ``clk_axi``. An unreset toggle flop stays X in a four-state run, one reset by ``rst_axi_n`` on ``clk_axi`` never leaves reset, and one reset by ``rst_n`` moves the phase so that 0.58 ns of the 7.5 ns AXI budget is left.
+     - The chip's divider phase comes in on ``clk_axi_en`` and drives the clock gate, so no reset of ours moves it. ``clk_axi`` is declared on edges 1, 2 and 5 of ``clk``.
+     - four-state simulation script, ``resets`` (``rst_n`` alone in each cycle of an AXI read and write)
+   * - DR-3
+     - high
+     - A silent segment gives C = E1 = E2 = 0, so the threshold test passed it as strong, its tie went to an edge lag, and the centre walked to -24 and stayed there. Squaring also passed negative peaks.
+     - Weak when the peak is not positive or below the threshold. Ties go to the lag nearest the centre, the fraction is zero at a window edge or without negative curvature, and every rounding is stated. A silent segment's lag is its own centre, so the centre stays.
+     - ``lags`` (silent stretch, non-inverted echo, ties, half-step rounding)
+   * - DR-4
+     - high
+     - Both resets were asserted asynchronously. ``rst_axi_n`` alone changed the threshold while core flops captured it, and ``rst_n`` alone cleared a status counter while an AXI read captured it.
+     - Both resets are asserted and released on ``clk`` edges through ``reset_sync``. Counters live in the register file and count sticky event bits. The datapath loads its settings at each transmit's start.
+     - ``resets`` (each reset alone in each cycle of a setting and a status transfer, at 4 cycles)
+   * - DR-5
+     - high
+     - After ``rst_n`` mid-pulse, or after power-up, a second pulse was combined against stale first-pulse words with no error shown. Early and late ``bf_start`` had no outcome.
+     - A stored-first-pulse flag. Samples are dropped until the next ``bf_start``, a second pulse without a stored first pulse is dropped and counted, and every framing error has an outcome.
+     - ``framing``, ``resets``
+   * - DR-6
+     - high
+     - The cited reference sections included the transposed adder chain. With a phase and window that change per line and at segment boundaries, the residual echo after a 2.5 to 5.0 sample lag step was -4.5 dB instead of -88 dB.
+     - Direct form, one line's window and phase per cycle, cutset pipelining and registers inside the multipliers ("VHDL Coding, Exercise 4: FIR Filter", Architecture (2) and (5)).
+     - ``lags`` (integer and fractional steps, every output next to the boundary checked against the model)
+   * - DR-7
+     - medium
+     - E1 at the centre lag only let C^2 / (E1 x E2) reach 1.75, and an exact inversion gave 256, which wraps to 0 in 8 bits.
+     - Quality saturates at 255. E1 is now taken at each lag over the same samples as C (see DR-29), so the normalized peak is at most 1 by Cauchy-Schwarz.
+     - ``lags`` (exact inversion gives 255, off-centre bright reflector)
+   * - DR-8
+     - medium
+     - Windows past the line ends wrapped: segment 63 read the same line's near field, and the interpolator read the previous transmit's tail.
+     - Depths outside 0 to 2047 read as zero, with no memory access.
+     - ``lags`` (extreme lags on segments 0 and 63)
+   * - DR-9
+     - medium
+     - The correlator window for segment s + 2 was reloaded while segment s + 1 still used it.
+     - A shadow window per line, swapped at the segment boundary.
+     - ``lags`` (a centre change at every segment)
+   * - DR-10
+     - medium
+     - A 6-tap filter at half phase has a summed gain of up to 1.54, so a clipped full-scale burst wrapped in 16 bits.
+     - The interpolator output saturates to 16 bits before the summer.
+     - ``saturation``
+   * - DR-11
+     - medium
+     - The reduction to 8 bits was unspecified: taking the top byte turns a 100-LSB echo into -1 and 0, floor rounding breaks the inversion symmetry, and rounding full scale up wraps to -128.
+     - A programmable rounding shift, halves away from zero, saturated to plus or minus 127, the same for both pulses.
+     - ``saturation`` (low-level and full-scale echoes at every shift)
+   * - DR-12
+     - medium
+     - Under long east backpressure the input can lead the output by several segments, so a two-entry lag history applied the lag of segment s + 2 to segment s.
+     - A lag table of 8 entries per line, and the first-pulse delay copy written as second-pulse samples arrive.
+     - ``backpressure`` (``hf_ready`` low for 400 cycles mid-pulse and into the next first pulse)
+   * - DR-13
+     - medium
+     - A threshold write between two steps of one evaluation mixed old and new values, clearing enable mid-pulse cut a pulse short, and same-address collisions had no outcome.
+     - Settings are loaded at each transmit's start, and interface.rst gives the outcome of every collision.
+     - ``registers`` (writes mid-segment and mid-pulse, collisions)
+   * - DR-14
+     - medium
+     - 119 south pins did not fit a 40 um channel.
+     - The south centre channel is 80 um.
+     - floorplan check in CI, global-route overflow
+   * - DR-15
+     - medium
+     - A strip of four macros with 40 um channels needs 1,787 um of core, which fits 48% only above about 606,000 um2 of routed cells.
+     - Each line's macro pair abuts (strips of 1,707 and 1,747 um), with a fallback for a smaller core (DR-32).
+     - outline at RTL freeze
+   * - DR-16
+     - medium
+     - In the shrunk revision a west or east pin could end up beside the moved north strip, restitched scan chains break a naive equivalence proof, and its outline is not the base's.
+     - West and east pins lie in the height range both revisions keep, equivalence is proved with ``scan_en`` and ``test_mode`` at 0, and the shrunk revision gets its own outline and utilization checks.
+     - floorplan check for both outlines, equivalence run
+   * - DR-17
+     - low
+     - Sign-off's ``utilisation_pct`` counts the macros, so 48% by the plan's definition reads about 67%.
+     - A project script measures utilization by the plan's definition.
+     - floorplan check script
+   * - DR-18
+     - low
+     - The SRAMs' fast view is ``fast_1p32V_m55C`` and the cells' ``fast_1p32V_m40C``.
+     - The pairing is stated in the flow and the documents.
+     - fast-corner timing in the flow
+   * - DR-19
+     - low
+     - Read as "the last output that uses a second-pulse sample", the first plan's lag range of 24 samples and 270-cycle start gave 378 cycles.
+     - Lag clamped to 12 samples and start at about 230 cycles, so about 286. The testbench figure uses depth n + 14, the larger of both readings.
+     - ``workload`` figure ``combine_latency_cycles``
+   * - DR-20
+     - low
+     - The estimator schedule omitted the quality division, the four-deep snapshot and 13-lag searches.
+     - 80 cycles from a row's first segment end, 20 per line, at the chosen ``LAG_COUNT``.
+     - ``workload`` figure ``lag_latency_cycles``
+   * - DR-21
+     - low
+     - Segment 63's lag lands early in the next first pulse, so clearing the centre history at ``bf_start`` would be refilled by it, and tags taken from live counters would be wrong.
+     - Centre zero for segments 0 and 1 by segment index, and north tags from the snapshot.
+     - ``workload`` (back-to-back transmits)
+   * - DR-22
+     - low
+     - Accumulator banks that rotate every clock misassign lines after one bubble.
+     - Banks rotate on accepted samples only.
+     - ``bubbles`` (random input bubbles)
+   * - DR-23
+     - medium
+     - The harmonic echo does not invert and lowers the correlation peak (median normalized peak 0.61 with the harmonic 10 dB below the linear echo in a model).
+     - No fix: the requirements fix the correlation on reduced full-band samples. The default threshold (102/256, about 0.40) allows for it.
+     - none
+   * - DR-24
+     - low
+     - After scan the reset synchronizers and gates hold scanned values, and capture with the gate open runs 16.667 ns paths at 8.333 ns.
+     - Both resets are applied after ``test_mode`` falls, and capture runs at the shift rate.
+     - scan shift simulation
+   * - DR-25
+     - medium
+     - With supply pins only on the ring's sides, the north and south ring sides carry the whole current, 3.7 to 4.6% drop against the 3% limit.
+     - Block supply pins on every TopMetal1 strap over the core.
+     - ``signoff`` ir, with sources where the chip's TopMetal2 crosses the straps
+   * - DR-26
+     - low
+     - SRAM input hold is 0.85 to 0.92 ns at the slow corner, so about 460 macro inputs need delay cells that the plan did not count or place.
+     - SRAMs clocked early, delay cells placed in the pin channels and counted.
+     - hold at both corners in the full sign-off run
+   * - DR-27
+     - low
+     - The interpolator (about 12,000 cells) does not fit the 302 um gap between the two-port macros in the shrunk revision.
+     - The interpolator spreads west of the two-port macros in both revisions.
+     - placement of the shrunk revision
+   * - DR-28
+     - high
+     - A weak segment froze the search centre. With the centre at +4 and the true lag moving to -1, segment 12 searched 0 to +8, was weak, and so did every later even segment of the line, combined five samples off.
+     - The lag of every segment, weak or not, sets the centre two segments later. A silent segment still keeps the centre, because its lag is its own centre.
+     - ``lags`` (nine lags, strong +4 in segment 10, true lag -1 from segment 12)
+   * - DR-29
+     - high
+     - E1 over the whole search span flagged perfectly matched segments as weak: with two bright first-pulse samples just outside the segment, an exact inversion read 0.37 instead of 1.0. The hardware could not form that E1 from two squares per sample either.
+     - E1 is accumulated at every lag over the same 32 samples as C.
+     - ``lags`` (exact inversion next to a bright reflector)
+   * - DR-30
+     - high
+     - A second pulse cut short left its last segment without a lag, so the combiner waited forever and the next second pulse hung the stream. The plan named framing checks but no outcome.
+     - interface.rst gives every framing outcome. A short second pulse sends its complete segments north and its complete rows east, samples never received read as zero, and the block is idle before the next second pulse.
+     - ``framing`` (short second pulses of several lengths)
+   * - DR-31
+     - medium
+     - The last segments of transmit A were judged with transmit B's threshold, because B's first sample loaded new settings while the estimator still worked on A.
+     - The settings loaded at A's first pulse are copied at A's second pulse start and kept until the next combined second pulse, which comes at least 8,192 samples later. The estimator takes the threshold with each snapshot.
+     - ``registers`` (threshold change during A, B back to back)
+   * - DR-32
+     - medium
+     - The fallback for a small core turned the west pairs to the west edge. Four rotated macros need 1,667 um of edge, stacked pins face the backs of the inner macros, and rotation turns the upright Metal4 supply pins parallel to the Metal5 straps.
+     - Every macro stays in R0 or MX. Below 560,000 um2 one macro of each strip moves to a second row behind its own pin channel.
+     - outline check at RTL freeze, both revisions

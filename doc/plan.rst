@@ -1,0 +1,268 @@
+Wagtail-PIC plan
+================
+
+Wagtail-PIC sits between the beamformer and the harmonic filter of the contrast-imaging processor. Every transmit is fired twice, the second time inverted. We keep the first pulse's four receive lines in SRAM, measure the tissue motion between the two firings by cross-correlation, shift the second pulse back by the measured lag to 1/16 sample, and add the two. The linear echo cancels, and the harmonic echo, which does not invert, is what the harmonic filter gets. The block also sends each segment's lag and quality north to the Doppler processor.
+
+The block is one flat level, ``wagtail``, in IHP SG13G2 at 120 MHz. What the ports and registers do is specified bit for bit in interface.rst. This document gives the structure behind it, the clocking, the floorplan and the budgets, and derives the main sizes.
+
+Data flow
+---------
+
+The beamformer delivers one 16-bit sample per cycle, four lines interleaved, 2,048 depths per line, 8,192 samples per pulse. A line therefore sees a new sample every fourth cycle (30 MS/s), and a 32-depth segment of one line spans 128 cycles.
+
+.. code-block:: none
+
+   bf_* --> stream_in --+--> pulse_store (8 x SP 512x32) --+--> correlator --> lag_estimator --> dp_*
+                        |     first pulse written,          |     window reads     |
+                        |     second pulse reads it         |                      | combined lag
+                        |                                   +--> delay copy ---+   v
+                        +--> align_buffer: u_align_second (TP 256x32) ----> interpolator --> combiner_out --> hf_*
+                                           u_align_first  (TP 256x32) ---------------------------^
+
+During the first pulse, ``stream_in`` writes each line's samples into that line's two single-port macros. During the second pulse every accepted sample does three things at once. It is reduced and correlated against a window of first-pulse samples read back from the store, it is written into the second-pulse buffer, and it triggers the read of the matching first-pulse word into the first-pulse delay buffer. The estimator turns each finished segment into a lag, which sets both the combination of that segment and the search centre of the segment two places later on the same line. The combiner releases a segment once its lag is known, interpolates the second pulse and adds the delayed first pulse.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - What sizes it
+   * - ``stream_in``
+     - West capture into flops and a two-entry skid buffer, so ``bf_ready`` comes from a flop. Pulse position counter, pulse kind, framing outcomes, the stored-first-pulse flag, the settings snapshot and the events for the counters.
+     - 
+   * - ``pulse_store``
+     - Eight ``sram_sp_512x32`` wrappers, ``u_store_l{0..3}_{even,odd}``. A word holds two consecutive depths of one line (depth 2m in bits 15:0, 2m+1 in bits 31:16). Word m lives in the even macro when m is even and in the odd one otherwise, at address m >> 1. A per-macro arbiter serves the window advance first, then the delay copy, then the shadow reload.
+     - 2,048 depths x 4 lines x 16 bits = 256 kbit
+   * - ``correlator``
+     - Rounding shift to 8 bits. Per line a live window of ``LAG_COUNT`` reduced first-pulse samples and a shadow window for the next segment. ``LAG_COUNT`` products, ``LAG_COUNT`` first-pulse squares and one second-pulse square per accepted sample. ``4 x (2 x LAG_COUNT + 1)`` accumulators in four-deep banks that rotate on accepted samples, and a snapshot per line at segment end.
+     - 20-bit correlation and 19-bit energy accumulators, exact for 32 products of 127 x 127
+   * - ``lag_estimator``
+     - Serves the four snapshots in turn, at most 20 cycles each: peak, weak test, quality division, parabolic fraction, clamp, centre history, north port.
+     - Sequential arithmetic on one shared multiplier
+   * - ``align_buffer``
+     - ``u_align_second`` holds the second pulse in a circle of 512 samples. ``u_align_first`` holds the first-pulse delay copy. Per line a table of combined lags by segment.
+     - 128 depths per line in each buffer
+   * - ``interpolator``
+     - Direct-form 6-tap, 16-phase fractional delay, one line's window and phase per cycle, registers inside the multipliers and the adder tree, output saturated to 16 bits.
+     - Six 16 x 16 multipliers, one output per cycle
+   * - ``combiner_out``
+     - Issue rule, summer, east output buffer with credits.
+     - 
+   * - ``axi_regs``
+     - AXI4-Lite slave, the settings register, status and four counters on ``clk_axi``, fed by sticky event bits on ``clk``.
+     - 
+   * - wrappers
+     - ``sram_sp_512x32``, ``sram_tp_256x32``, ``clock_gate``, ``clock_divider``, ``reset_sync``
+     - One kit cell or macro each
+
+Correlation
+~~~~~~~~~~~
+
+The correlation pairs second-pulse depth n with first-pulse depth n - k. For the sample at depth n of line l, the live window holds the reduced first-pulse samples at depths n - c - H to n - c + H (H = (``LAG_COUNT`` - 1) / 2, c the segment's centre), and after the products it shifts by one. The next first-pulse sample has to be in hand before the same line's next sample, which comes at least four accepted samples later. One word read per two samples of a line keeps the window moving.
+
+We keep E1 at every lag, over the same 32 first-pulse samples as the correlation at that lag. The first plan took E1 over the whole search span, which flags perfectly matched segments as weak as soon as a bright reflector sits just outside the segment, and it could not be formed from two squares per sample either. With E1 per lag, C^2 <= E1 x E2 holds exactly, so the normalized peak never exceeds 1, and an exact inversion gives quality 255. The price is ``LAG_COUNT`` more accumulators per line.
+
+The accumulators are shared by the four lines. Because the lines arrive in strict rotation among accepted samples, the accumulator banks form a four-deep ring that advances only on an accepted second-pulse sample, and the adder array always sees the bank of the line it is working on. An input bubble stops the ring, so lines never slip. The banks' clock is gated off when no sample arrives.
+
+Search centre loop
+~~~~~~~~~~~~~~~~~~
+
+Segment s + 2 is centred on the lag of segment s of the same line. At full rate the last sample of segment s of line l is accepted in cycle 128s + 124 + l, and the first sample of segment s + 2 in cycle 128(s + 2) + l, so the loop has 132 cycles and no slack to pipeline away. We split it as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Accumulate and snapshot the last sample
+     - 4
+   * - Estimator, four lines in turn at up to 20 cycles each (line 3 waits for lines 0 to 2)
+     - up to 80
+   * - Centre, shadow window reload (H + 2 words from the line's two macros) and reduction
+     - up to 40
+   * - Margin
+     - 8
+
+The north result and its tags come from the snapshot, never from the live counters, because segment 63's result appears while the next transmit's first pulse is already arriving.
+
+Combination and latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A combined sample at depth d of line l needs its segment's lag, the delayed first-pulse sample, and second-pulse depths d + I - 2 to d + I + 3, where I is the integer part of the lag. The lag is clamped to 12 samples, so at most depth d + 15. The combiner issues a sample once all three are there (or the pulse has ended) and the output buffer has room.
+
+The start of a pulse is held until line 3's segment 0 lag is known. That lag is ready about 127 + 80 = 207 cycles after the pulse's first sample, and with the tap window loads the first combined sample leaves about 230 cycles after the first second-pulse sample. Every later segment's lag arrives 128 cycles later than the previous row's, exactly as fast as the output consumes a row, so once started the pulse leaves without gaps. After the last second-pulse sample the rest drains at one sample per cycle.
+
+The longest time from a second-pulse sample to the last output that can use it is then about 230 + 4 x 14 = 286 cycles, inside the 320-cycle requirement. The second-pulse buffer holds about 290 samples at that point, which leaves about 220 of its 512 for east backpressure before ``bf_ready`` falls. The input can lead the output by at most 128 depths per line, about five segments, so the lag table keeps 8 entries per line.
+
+A short second pulse is drained by the same rule: the samples that never came read as zero, only complete segment rows are sent east, and the block is idle again long before the next second pulse, which needs a complete first pulse first.
+
+Interpolation
+~~~~~~~~~~~~~
+
+The interpolator is the direct form of "VHDL Coding, Exercise 4: FIR Filter", Architecture (2), with the cutset pipelining of Architecture (5) and registers inside each multiplier. The transposed form would be shorter, but its adder chain holds partial sums of earlier outputs, and here the window and the phase change from one cycle to the next (one line per cycle, a new phase at every segment boundary). Each cycle takes one line's six taps and phase, and the result leaves a fixed number of cycles later.
+
+Each line keeps a sliding window of second-pulse samples read from ``u_align_second``, one word per two outputs of that line, and a shadow window for the next segment's start, loaded once that segment's lag is known. That is about 0.6 reads per cycle on port B.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Content
+     - Traffic per line
+   * - ``u_store_l{0..3}_{even,odd}``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - First pulse, line l, even or odd words
+     - Pulse 1: one write per 8 cycles. Pulse 2: one window read and one delay-copy read per 8 cycles, and H + 2 words per segment for the shadow window
+   * - ``u_align_second``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - Second pulse, circular
+     - About 0.6 reads per cycle in all
+   * - ``u_align_first``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - First pulse delayed to the summer
+     - One write and one read per 2 cycles in all
+
+The single-port read is the tightest path of the block. Clock to ``A_DOUT`` is 6.38 to 6.69 ns at the slow corner (6.7 to 7.0 ns with the 5% derate), which leaves about 1 ns of the 8.333 ns period after uncertainty and setup. Read data therefore goes straight into a register bank placed along the macro's pin edge, and the macro clock must not arrive later than that bank. The two-port macros give about 5.3 ns and follow the same rule. Clocking the SRAMs early also helps their input hold, which is 0.85 to 0.92 ns at the slow corner and needs one or two delay cells on each of about 460 macro inputs, placed in the pin channels.
+
+The two-port macros define no outcome for a read and a write of one word in one cycle, so the design never does it: a buffer word is read only after it has been written and rewritten only after its last read. The wrapper asserts it. ``A_DLY`` and ``B_DLY`` are tied high and the BIST pins inactive inside the wrappers. The memories are not in the scan chains.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Source
+     - Period
+   * - ``clk``
+     - ``func``
+     - port ``clk``
+     - 8.333 ns
+   * - ``clk_axi``
+     - ``func``
+     - gate in ``clock_divider`` (kit cell sg13g2_slgcp_1), edges 1, 2 and 5 of ``clk``
+     - 16.667 ns
+   * - ``clk_shift``
+     - ``shift``
+     - port ``clk``, gate held open
+     - 40 ns
+
+The chip's clock controller divides the core clock for its AXI master and gives us the phase on ``clk_axi_en``, high in each ``clk`` cycle that ends on a ``clk_axi`` edge. The enable drives the integrated clock gate in ``clock_divider``, so our ``clk_axi`` rises on exactly the edges of the master's clock and no reset of ours can move that phase. The two domains are timed together, with no synchronizers. Events cross from ``clk`` to ``clk_axi`` as sticky bits that are cleared on the ``clk`` edge that is also a ``clk_axi`` edge, and settings cross the other way as register outputs sampled at a pulse start.
+
+Both resets pass through a ``reset_sync`` of two flops on ``clk``, so each is asserted and released on a ``clk`` edge and every change it causes in the other domain lands on a timed edge. The synchronized resets drive the flops' asynchronous clears, timed as recovery and removal. ``rst_n`` clears the datapath and buffers and leaves the registers and counters. ``rst_axi_n`` returns the registers and counters to their reset values, and the datapath keeps the settings that it loaded at the start of the current transmit. The minimum reset length of 4 ``clk`` cycles and the first accepting cycle after each reset are given in interface.rst.
+
+Full scan uses 8 chains balanced by length and stitched by placement, with lockup latches where a chain crosses clock-gate branches, and no chain ends on a synchronizer's first stage. The functional clock gates (``clock_gate``, test enable on ``scan_en``) gate the correlator banks, the interpolator and the register file. In test mode the reset synchronizers are bypassed and the ``clk_axi`` gate is held open. Capture runs at the shift rate, because a capture at speed with the gate open would run 16.667 ns paths at 8.333 ns. Both resets must be applied after ``test_mode`` falls.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Budget outside
+     - Left inside (8.333 ns less budget and 0.25 ns uncertainty)
+     - How we meet it
+   * - West, ``bf_*`` in and ``bf_ready`` out
+     - 5.4 ns each way
+     - 2.68 ns
+     - Capture flops and the ``bf_ready`` flop against the west pins, no logic on either path
+   * - East, ``hf_*``
+     - 3.75 ns each way
+     - 4.33 ns
+     - Output flops in the east buffer, ``hf_ready`` drives only the buffer's pop
+   * - North, ``dp_*``
+     - 3.3 ns out
+     - 4.78 ns
+     - Output flops in the estimator
+   * - South, ``axi_*`` on ``clk_axi``
+     - 7.5 ns each way
+     - 8.92 ns of 16.667
+     - 
+   * - South, ``clk_axi_en``
+     - 3.75 ns in
+     - 4.33 ns
+     - The gate's enable and the sticky-bit clears
+
+Port budgets count from the mean clock arrival at the registers, and the requirements set the insertion delay to at most 3.0 ns, which is the chip's balance point. Uncertainty is 0.25 ns for setup and 0.05 ns for hold, with a 5% derate on cells and nets, early and late. Timing holds at the slow corner (1.08 V, 125 C) and hold is also checked at the fast corner. The SRAMs' fast view is ``fast_1p32V_m55C`` and is paired with the cells' ``fast_1p32V_m40C``.
+
+Size
+----
+
+``LAG_COUNT`` is odd, 7 to 13, and sets the size of the correlator (products, accumulators, windows and snapshots all grow with it). We count cells at the first synthesis, buffers and ties aside, and then set ``LAG_COUNT`` to come nearest 32,000 cells. The trial syntheses are recorded in runs/.
+
+Floorplan
+---------
+
+Utilization is the routed standard-cell area (no fill or decap) over the placeable area, which is the core minus the macro footprints. Sign-off's own ``utilisation_pct`` counts the macros, so a project script measures ours. The macros cover 8 x 416.64 x 191.34 + 2 x 702.83 x 136.97 = 830,300 um2.
+
+Outline
+~~~~~~~
+
+The die is 3:2 with a 30 um core margin for the ring. With A the routed standard-cell area, the core must hold A / 0.48 of placeable area plus the macros, so with core width W and height H::
+
+   W x H = A / 0.48 + 830,300
+   W + 60 = 1.5 x (H + 60)
+
+At the planned A of about 690,000 um2 this gives a core of about 1,860 x 1,220 um (die 1,920 x 1,280 um). The outline is fixed from the measured routed area at RTL freeze. Until then the trial runs use this core.
+
+Macro strips
+~~~~~~~~~~~~
+
+.. code-block:: none
+
+   +--------------------------------------------------------------+
+   |   [ l0 even | l0 odd ]  dp_ pins  [ l1 even | l1 odd ]   R0   |   north strip, pins face down
+   |   ...... 80 um channel: capture and address registers ......  |
+   |                                                  +----------+|
+   | bf_   stream_in   correlator        interpolator |  second  ||
+   | pins              estimator          combiner    +----------+|  hf_ pins
+   |                   axi_regs                       |  first   ||
+   |                                                  +----------+|
+   |   ...... 80 um channel: capture and address registers ......  |
+   |   [ l2 even | l2 odd ]  south pins [ l3 even | l3 odd ]   MX   |   south strip, pins face up
+   +--------------------------------------------------------------+
+
+The eight single-port macros form two strips flush with the north and south core edges: lines 0 and 1 in the north strip in orientation R0, lines 2 and 3 in the south strip in MX, so every pin edge faces the middle band. Each line's even and odd macros abut (833.28 um a pair), and the two pairs of a strip are split by one centre channel, 40 um in the north strip for the ``dp_`` pins and 80 um in the south strip for the 119 AXI, clock, reset, phase and scan pins. A strip is then 1,706.56 or 1,746.56 um wide. The south channel needs 80 um, because 119 pins on Metal2 at its 0.48 um pitch need about 60 um of tracks before the router's adjustments.
+
+An 80 um channel is kept under each SP pin edge for the capture and address registers, which must sit close to the macro pins. The macros block Metal1 to Metal4 and Metal5 runs east-west, so no signal crosses a strip north-south. Only the centre channels and the ends of the strips connect the pins on the north and south edges to the middle band.
+
+The middle band holds, west to east, the input stage against the ``bf_`` pins, the correlator at the centre, the estimator below the ``dp_`` channel, the register file above the south channel, and in the east the two two-port macros against the east core edge: the second-pulse store above (R0, pins down) and the first-pulse delay below (MX, pins up). The interpolator and combiner sit between them and against the ``hf_`` pins. The interpolator is the largest unit (about 12,000 cells by the plan's estimate), so it also spreads west of the two-port macros, as it must in the shrunk revision, where the gap between them is only about 300 um.
+
+A strip fits a 3:2 core down to a core width of 1,747 um, which is reached at about 560,000 um2 of routed cells. Below that, the first plan turned each strip's west pair to the west edge. That does not fit: four rotated macros need 1,667 um of west edge, stacked two deep their pins face the backs of the inner ones, and the rotation turns the macros' upright Metal4 supply pins parallel to the Metal5 straps that must cross them. So every macro stays in R0 or MX. If the frozen area is below 560,000 um2, one macro of each strip moves to a second row, in a different column from the others, behind its own 80 um pin channel. We check the outline against this rule at RTL freeze, for both revisions.
+
+Pins
+~~~~
+
+The ``bf_`` pins are on the west edge and the ``hf_`` pins on the east edge, both within the height range that the shrunk revision keeps, so that no west or east pin ends up beside the moved north strip. The ``dp_`` pins are on the north edge in the north strip's centre channel, in the order of the port list, and every south pin lies in the south strip's centre channel.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, a ring on Metal5 and TopMetal1, and block supply pins on every TopMetal1 strap over the core. The chip's TopMetal2 then feeds the grid across its whole area and not only at the ring. With pins on the ring's sides only, the north and south sides would carry the whole current, about 1.2 ohm for a 10 um ring at 37 to 46 mA, or 3.7 to 4.6% of drop against the 3% limit. Metal5 straps cross the SRAMs' upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and they are kept sparse enough to leave signal tracks over the strips. TopMetal2 belongs to the chip, and nothing of ours is drawn on it. Signals route on Metal1 to Metal5.
+
+The static IR drop limit is 3% per rail. In the chip our drop adds to the chip grid's own, so the chip integration shares out its budget with this figure in mind.
+
+Shrunk revision
+---------------
+
+The Doppler processor to our north takes a strip of our outline once the base closes. The north edge moves south until the placeable area shrinks by one eighth, which brings utilization from 48% to 55%. At the planned core that is 1,437,500 / 8 / 1,860 = 97 um. The north strip and the ``dp_`` pins move down with the edge in the same order, and every west, east and south pin keeps its coordinates. The synthesized netlist is reused unchanged, and placement, scan stitching, clock tree and routing are redone. Equivalence with the base netlist is proved in functional mode with ``scan_en`` and ``test_mode`` held at 0, because restitched scan chains differ by design. The shrunk revision has its own outline and utilization checks, with the same timing and power limits.
+
+Verification
+------------
+
+The reference model (model/wagtail_model_pkg.sv) is written from interface.rst and is bit-exact at the ports: combined samples, lags, quality, weak flags and counters. The self-checking top-level testbench (tb/) is written from the specification by an engineer who did not write the RTL, and it checks everything against the model. Its runs, and the finding each one covers, are listed in design_review.rst. The workload run sends three back-to-back transmits at full rate and prints the four figures that the locked goals read.
+
+Main risks
+----------
+
+The single-port read path, the 2.68 ns left after the west budgets for input capture and ``bf_ready``, the correlator's fan-out of each reduced sample to ``LAG_COUNT`` products and the rotating banks, the 132-cycle centre loop, and routing over and between the macro strips, where only Metal5 crosses and it also carries the grid.
