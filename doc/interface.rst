@@ -138,7 +138,7 @@ Framing errors have these outcomes:
 
    * - Case
      - Outcome
-   * - ``bf_start`` while a pulse is in progress (early start)
+   * - ``bf_start`` while a pulse is in progress (early start), whatever the kind of either pulse
      - FRAMING counts one error. The pulse in progress ends where it is, and the new pulse starts as in the table above. A first pulse that ends early is never stored. A second pulse that ends early is a short second pulse.
    * - Short second pulse, after *p* of its samples (1 to 8,191)
      - The north port sends a result for every segment whose 32 samples were received (line *l*, segment *s* with p >= 128s + 125 + l). The east stream carries the S = floor(p / 128) complete segment rows, depths 0 to 32S - 1 of the four lines (128S samples, with ``hf_start`` on the first if S > 0). Samples that were not received read as zero. The block is then ready for the next transmit.
@@ -203,7 +203,7 @@ The reduction is symmetric, so an exactly inverted sample reduces to the exact n
 Correlation
 ~~~~~~~~~~~
 
-The search of segment *s* of line *l* is centred on an integer lag c (defined below) and covers the ``LAG_COUNT`` lags c + j, where j runs from -H to +H and H = (LAG_COUNT - 1) / 2. For each lag the block accumulates, over the 32 depths n of the segment:
+The search of segment *s* of line *l* is centred on an integer lag c (defined below) and covers the ``LAG_COUNT`` lags c + j, where j runs from -H to +H and H = (LAG_COUNT - 1) / 2. ``LAG_COUNT`` is a parameter of the block, odd, from 7 to 13. For each lag the block accumulates, over the 32 depths n of the segment:
 
 .. code-block:: none
 
@@ -288,7 +288,7 @@ The registers sit on ``clk_axi``. Addresses are byte addresses of 32-bit words, 
    * - 0x08
      - STATUS
      - RO
-     - [0] a first pulse is stored, [1] a combined pulse is active (from its ``bf_start`` until its last east sample is accepted)
+     - [0] a first pulse is stored, [1] a combined pulse is active (from its ``bf_start`` until its last east sample is accepted, or until it ends when it sends nothing east)
      - 0
    * - 0x0C
      - COUNTER_CLEAR
@@ -316,7 +316,7 @@ The registers sit on ``clk_axi``. Addresses are byte addresses of 32-bit words, 
      - [15:0] orphan second pulses, wrapping
      - 0
 
-An event is counted at the first ``clk_axi`` edge after the ``clk`` edge at which it happens. Events of one counter are always at least two ``clk`` cycles apart, so none is lost.
+An event is counted at the first ``clk_axi`` edge after the ``clk`` edge at which it happens. Two events of one counter can fall within one ``clk_axi`` cycle (two early starts on consecutive samples, for example), and both are counted. A read at a ``clk_axi`` edge sees the events counted at earlier edges.
 
 AXI channels
 ~~~~~~~~~~~~
@@ -333,10 +333,10 @@ Requests that meet
      - Outcome
    * - A read and a write of one register accepted at one edge
      - The read returns the value from before the write.
-   * - A counter clear and an event at one edge
-     - The clear acts first and the event is then counted, so the counter reads 1.
-   * - A SETTINGS write at the edge that accepts a first pulse's ``bf_start``
-     - The pulse keeps the old settings.
+   * - A counter clear at the ``clk_axi`` edge at which events are counted
+     - The clear acts first and the events are then counted, so the counter reads 1 or 2.
+   * - A SETTINGS write at the edge that accepts a ``bf_start``
+     - The pulse keeps the old settings, and a second pulse's fate is decided by the old enable.
    * - The second-pulse buffer's write and read ports
      - They never address one word in one cycle, because a word is read only after it has been written and is rewritten only after its last read. The macros define no outcome for such a collision, and the buffer's wrapper carries an assertion against it.
    * - The pulse store's single port
@@ -345,7 +345,7 @@ Requests that meet
 Resets
 ------
 
-Both resets are synchronized to ``clk`` inside the block, so each is asserted and released on a ``clk`` edge. Clocks must run during a reset. Let edge R be the first rising ``clk`` edge at which a reset pin is sampled high after being low. The reset ends inside the block after edge R + 1.
+Both resets are synchronized to ``clk`` inside the block, so each is asserted and released on a ``clk`` edge. Clocks must run during a reset. Let edge A be the first rising ``clk`` edge at which a reset pin is sampled low, and edge R the first at which it is sampled high again. The reset takes effect inside the block right after edge A + 1 and ends right after edge R + 1. Transfers on either side of the block complete normally up to and including edge A + 1, and the reset then clears what they delivered.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +379,7 @@ First transfer after a reset:
    * - East and north
      - They send nothing until a new second pulse is combined.
 
-A sample accepted at the edge at which ``rst_n`` takes effect inside the block is lost, and a combined pulse cut by ``rst_n`` simply stops on the east edge.
+A combined pulse cut by ``rst_n`` simply stops on the east edge. STATUS bit 1 is then 0.
 
 Test mode
 ---------
