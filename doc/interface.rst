@@ -293,7 +293,7 @@ The registers sit on ``clk_axi``. Addresses are byte addresses of 32-bit words, 
    * - 0x0C
      - COUNTER_CLEAR
      - WO, reads 0
-     - Writing 1 to bit 0, 1, 2 or 3 clears TRANSMITS, WEAK, FRAMING or ORPHANS
+     - Writing 1 to bit 0, 1, 2 or 3 (with ``axi_wstrb[0]`` set) clears TRANSMITS, WEAK, FRAMING or ORPHANS
      - 
    * - 0x10
      - TRANSMITS
@@ -316,12 +316,14 @@ The registers sit on ``clk_axi``. Addresses are byte addresses of 32-bit words, 
      - [15:0] orphan second pulses, wrapping
      - 0
 
-An event is counted at the first ``clk_axi`` edge after the ``clk`` edge at which it happens. Two events of one counter can fall within one ``clk_axi`` cycle (two early starts on consecutive samples, for example), and both are counted. A read at a ``clk_axi`` edge sees the events counted at earlier edges.
+An event of TRANSMITS, FRAMING or ORPHANS belongs to the ``clk`` edge E that accepts its ``bf_start`` sample, and a WEAK event to the edge E after which ``dp_valid`` is high for a weak result. It is counted at the first ``clk_axi`` edge at or after edge E + 2. Two events of one counter can fall within one ``clk_axi`` cycle (two early starts on consecutive samples, for example), and both are counted. A read at a ``clk_axi`` edge sees the events counted at earlier edges. A core reset does not lose an event whose edge E came before the reset took effect.
+
+STATUS is meant for polling. Bit 0 follows the accepted samples within two ``clk`` cycles, and bit 1 follows the start and end of a combined pulse within four.
 
 AXI channels
 ~~~~~~~~~~~~
 
-The slave handles one write and one read at a time, and the two are independent. ``axi_awready`` and ``axi_wready`` are high while no address or data is held for the current write, and the address and data may come in either order. A write updates its register at the ``clk_axi`` edge that accepts the later of its address and data, and ``axi_bvalid`` rises after that edge and stays high until ``axi_bready``. ``axi_arready`` is high while no read response is pending. A read takes the register's value at the edge that accepts its address, and ``axi_rvalid`` rises after that edge.
+``clk_axi_en`` is high in every second ``clk`` cycle, so ``clk_axi`` runs at 60 MHz. The slave handles one write and one read at a time, and the two are independent. ``axi_awready`` is high from the end of reset until a write address is accepted, and again after the write's response handshake. ``axi_wready`` behaves the same for the write data. The address and data may come in either order. A write updates its register at the ``clk_axi`` edge that accepts the later of its address and data, and ``axi_bvalid`` rises after that edge and stays high until ``axi_bready``. ``axi_arready`` is high while no read response is pending. A read takes the register's value at the edge that accepts its address, and ``axi_rvalid`` rises after that edge.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,358 @@
+# Holds a placed database and the flow's settings to the floorplan plan
+
+source flow/lib/common.tcl
+set db_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/3_place.odb"}]
+read_views
+read_db $db_file
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set failures 0
+
+proc item {passed name detail} {
+  if {!$passed} {
+    incr ::failures
+  }
+  puts "[expr {$passed ? "PASS" : "FAIL"}] $name $detail"
+}
+
+proc um {value} {
+  return [expr {$value / $::dbu}]
+}
+
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Tolerance for place_macro's snap to the track grid
+set snap [expr {$track_pitch_x + 0.01}]
+lassign [box_um $core] core_left core_bottom core_right core_top
+lassign [box_um $die] die_left die_bottom die_right die_top
+
+# Settings
+set top_signal [lindex [split $signal_layers -] end]
+set top_clock [lindex [split $clock_layers -] end]
+item [expr {$top_signal eq "Metal5" && $top_clock eq "Metal5"}] layers/signal "signals route up to $top_signal, clocks up to $top_clock"
+item [expr {$supply_top_layer eq "TopMetal1"}] layers/supply "the grid ends on $supply_top_layer"
+
+# Shapes above the signal layers
+set on_top2 0
+set high_signal 0
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+        incr on_top2
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![$net isSpecial]} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+        incr high_signal
+      }
+    }
+  }
+}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "TopMetal2"} {
+        incr on_top2
+      }
+      if {[$term getSigType] ni {POWER GROUND} && $layer ni [list $pin_layer_vertical $pin_layer_horizontal]} {
+        incr high_signal
+      }
+    }
+  }
+}
+item [expr {$on_top2 == 0}] layers/TopMetal2 "$on_top2 shapes on TopMetal2"
+
+# Every TopMetal1 strap of the grid is a block pin.
+set pin_boxes {}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+          lappend pin_boxes [list [$term getName] {*}[box_um $box]]
+        }
+      }
+    }
+  }
+}
+set straps 0
+set bare {}
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box getDY] < [$box getDX]} {
+        continue
+      }
+      incr straps
+      lassign [box_um $box] x0 y0 x1 y1
+      set covered 0
+      foreach pin $pin_boxes {
+        lassign $pin net p0 p1 p2 p3
+        if {$net eq $name && $p0 <= $x0 && $p2 >= $x1 && $p1 <= $y0 && $p3 >= $y1} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        lappend bare "$name at x [format %.2f $x0]"
+      }
+    }
+  }
+}
+item [expr {$straps > 0 && ![llength $bare]}] grid/pins "[llength $bare] of $straps upright TopMetal1 straps are no block pin [lrange $bare 0 3]"
+item [expr {$high_signal == 0}] layers/signal_shapes "$high_signal signal shapes or pins above Metal5 or off the pin layers"
+
+# Macros
+foreach problem [macro_problems] {
+  item 0 macros $problem
+}
+set macros [dict create]
+foreach inst [block_instances] {
+  dict set macros [$inst getName] $inst
+}
+item [expr {[dict size $macros] == 10}] macros/count "[dict size $macros] macros"
+
+proc macro {pattern} {
+  foreach {name inst} $::macros {
+    if {[string match $pattern $name]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# Orientations and strips
+proc master_size_um {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+lassign [master_size_um $sp_macro] sp_width sp_height
+lassign [master_size_um $tp_macro] tp_width tp_height
+foreach line {0 1 2 3} {
+  set wanted [expr {$line < 2 ? "R0" : "MX"}]
+  foreach parity {even odd} {
+    set inst [macro *u_store_l${line}_$parity.*]
+    if {$inst eq ""} {
+      item 0 orientation "u_store_l${line}_$parity is missing"
+      continue
+    }
+    set orient [$inst getOrient]
+    item [expr {$orient eq $wanted}] orientation "[$inst getName] $orient, wanted $wanted"
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    if {$line < 2} {
+      item [expr {abs($y1 - $core_top) < 0.01}] strips/flush "[$inst getName] top at $y1, core top at $core_top"
+    } else {
+      item [expr {abs($y0 - $core_bottom) < 0.01}] strips/flush "[$inst getName] bottom at $y0, core bottom at $core_bottom"
+    }
+  }
+  set even [macro *u_store_l${line}_even.*]
+  set odd [macro *u_store_l${line}_odd.*]
+  if {$even ne "" && $odd ne ""} {
+    set joint [expr {[um [[$odd getBBox] xMin]] - [um [[$even getBBox] xMax]]}]
+    item [expr {abs($joint) < 0.01}] strips/abut "line $line: odd starts [format %.2f $joint] um after even ends"
+  }
+}
+foreach {strip first second gap} [list north 0 1 $north_gap south 2 3 $south_gap] {
+  set left [macro *u_store_l${first}_odd.*]
+  set right [macro *u_store_l${second}_even.*]
+  set start [macro *u_store_l${first}_even.*]
+  set end [macro *u_store_l${second}_odd.*]
+  if {$left eq "" || $right eq "" || $start eq "" || $end eq ""} {
+    continue
+  }
+  set width [expr {[um [[$right getBBox] xMin]] - [um [[$left getBBox] xMax]]}]
+  item [expr {$width >= $gap && $width < $gap + $snap}] strips/gap "$strip gap [format %.2f $width] um, planned $gap"
+  set centre [expr {([um [[$start getBBox] xMin]] + [um [[$end getBBox] xMax]]) / 2}]
+  set offset [expr {$centre - ($core_left + $core_right) / 2}]
+  item [expr {abs($offset) < $snap}] strips/centred "$strip strip centre [format %.2f $offset] um off the core's"
+  set strip_box($strip) [list [um [[$start getBBox] xMin]] [um [[$start getBBox] yMin]] [um [[$end getBBox] xMax]] [um [[$start getBBox] yMax]]]
+  set gap_box($strip) [list [um [[$left getBBox] xMax]] [um [[$left getBBox] yMin]] [um [[$right getBBox] xMin]] [um [[$left getBBox] yMax]]]
+}
+
+set first [macro *u_align_first.*]
+set second [macro *u_align_second.*]
+foreach {inst wanted label} [list $first MX u_align_first $second R0 u_align_second] {
+  if {$inst eq ""} {
+    item 0 orientation "$label is missing"
+    continue
+  }
+  item [expr {[$inst getOrient] eq $wanted}] orientation "[$inst getName] [$inst getOrient], wanted $wanted"
+  set right [um [[$inst getBBox] xMax]]
+  item [expr {$core_right - $right < $snap && $right <= $core_right}] align/east "[$inst getName] ends [format %.2f [expr {$core_right - $right}]] um from the east core edge"
+}
+if {$first ne "" && $second ne ""} {
+  item [expr {[[$second getBBox] yMin] > [[$first getBBox] yMax]}] align/order "u_align_second lies above u_align_first"
+}
+
+# Keep-outs
+set row_boxes [lmap row [$block getRows] { box_um [$row getBBox] }]
+foreach strip {north south} {
+  if {![info exists gap_box($strip)]} {
+    continue
+  }
+  set crossing [llength [lmap box $row_boxes { if {![overlaps $box $gap_box($strip)]} continue; set box }]]
+  item [expr {$crossing == 0}] keepout/gap "$crossing rows in the $strip strip's centre gap"
+}
+set crowded {}
+foreach {name inst} $macros {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set halo [list [expr {$x0 - $macro_halo + 0.01}] [expr {$y0 - $macro_halo + 0.01}] [expr {$x1 + $macro_halo - 0.01}] [expr {$y1 + $macro_halo - 0.01}]]
+  foreach box $row_boxes {
+    if {[overlaps $box $halo]} {
+      lappend crowded $name
+      break
+    }
+  }
+}
+item [expr {![llength $crowded]}] keepout/halo "rows within $macro_halo um of [llength $crowded] macros [lrange $crowded 0 3]"
+
+# The register channel under each strip's pin edge must stay placeable.
+foreach strip {north south} {
+  if {![info exists strip_box($strip)]} {
+    continue
+  }
+  lassign $strip_box($strip) x0 y0 x1 y1
+  lassign $gap_box($strip) g0 - g1
+  if {$strip eq "north"} {
+    set channel [list $x0 [expr {$y0 - $register_channel}] $x1 [expr {$y0 - $macro_halo}]]
+  } else {
+    set channel [list $x0 [expr {$y1 + $macro_halo}] $x1 [expr {$y1 + $register_channel}]]
+  }
+  lassign $channel c0 c1 c2 c3
+  set covered 0.0
+  foreach box $row_boxes {
+    lassign $box r0 r1 r2 r3
+    set width [expr {min($r2, $c2) - max($r0, $c0)}]
+    set height [expr {min($r3, $c3) - max($r1, $c1)}]
+    if {$width > 0 && $height > 0} {
+      set covered [expr {$covered + $width * $height}]
+    }
+  }
+  set share [expr {100.0 * $covered / (($c2 - $c0) * ($c3 - $c1))}]
+  set blocked 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [overlaps [box_um [$blockage getBBox]] $channel]} {
+      incr blocked
+    }
+  }
+  item [expr {$share >= 90.0 && $blocked == 0}] keepout/channel "$strip register channel [format %.1f $share] % rows, $blocked hard blockages"
+}
+
+# Utilization by the plan: standard cells without fill or decap over the core less the macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller] && ![string match *decap* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set free_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - $macro_area}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+item [expr {$utilization <= $utilization_limit}] utilization "[format %.1f $utilization] % of [format %.0f $free_area] um2, at most $utilization_limit %"
+
+# Pins
+set ceiling [expr {$core_top - $sp_height - $shrink_north - $register_channel}]
+set north_order {}
+set misplaced {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [$term getBPins]
+  if {![llength $pins]} {
+    lappend misplaced "$name has no pin"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  lassign [box_um $box] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set side [expr {$x0 <= $die_left ? "west" : $x1 >= $die_right ? "east" : $y0 <= $die_bottom ? "south" : $y1 >= $die_top ? "north" : "inside"}]
+  switch -glob -- $name {
+    bf_* { set wanted west }
+    hf_* { set wanted east }
+    dp_* { set wanted north }
+    default { set wanted south }
+  }
+  if {$side ne $wanted} {
+    lappend misplaced "$name on the $side edge, wanted $wanted"
+    continue
+  }
+  switch $side {
+    west - east {
+      if {$y >= $ceiling} {
+        lappend misplaced "$name at y [format %.2f $y], above the shrunk revision's limit of [format %.2f $ceiling]"
+      }
+    }
+    north {
+      lassign $gap_box(north) g0 - g1
+      if {$x <= $g0 || $x >= $g1} {
+        lappend misplaced "$name at x [format %.2f $x], outside the north gap"
+      }
+      lappend north_order [list $x $name]
+    }
+    south {
+      lassign $gap_box(south) g0 - g1
+      if {$x <= $g0 || $x >= $g1} {
+        lappend misplaced "$name at x [format %.2f $x], outside the south gap"
+      }
+    }
+  }
+}
+set placed [lmap entry [lsort -real -index 0 $north_order] { lindex $entry 1 }]
+set wanted [lmap port [get_ports {dp_valid dp_weak dp_line[*] dp_segment[*] dp_lag[*] dp_quality[*]}] { get_name $port }]
+item [expr {$placed eq $wanted}] pins/order "north pins west to east: [lrange $placed 0 5] ..."
+foreach problem $misplaced {
+  item 0 pins $problem
+}
+if {![llength $misplaced]} {
+  item 1 pins "every signal pin on its edge and in its window"
+}
+
+# Scan
+set flops 0
+set plain {}
+set open 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_*df* $master]} {
+    continue
+  }
+  incr flops
+  if {![string match $scan_cell_pattern $master]} {
+    lappend plain [$inst getName]
+    continue
+  }
+  foreach pin {SCD SCE} {
+    set term [$inst findITerm $pin]
+    if {[$term getNet] eq "NULL"} {
+      incr open
+    }
+  }
+}
+item [expr {![llength $plain]}] scan/flops "[llength $plain] of $flops flip-flops are not scan flops [lrange $plain 0 3]"
+item [expr {$open == 0}] scan/chains [expr {$open ? "not stitched: $open scan inputs and enables of $flops flops have no net" : "every scan flop is on a chain"}]
+
+puts "CHECK FLOORPLAN [expr {$failures ? "FAIL ($failures)" : "PASS"}] $db_file"
+exit [expr {$failures ? 1 : 0}]
