@@ -39,9 +39,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "wagtail_tb",
+    "files": [
+      "model/wagtail_model_pkg.sv",
+      "tb/wagtail_tb_pkg.sv",
+      "tb/wagtail_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 3,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=bubbles",
+      "+test=framing",
+      "+test=framing_enable",
+      "+test=lags",
+      "+test=saturation",
+      "+test=counters",
+      "+test=random +seed=3",
+      "+test=random +stress +seed=6"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/wagtail_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -154,7 +154,7 @@ Flow control
 
 ``bf_ready`` comes straight from a flip-flop. With ``hf_ready`` held high the block accepts one sample in every cycle, for any number of back-to-back transmits, and ``bf_ready`` stays high outside resets. The second-pulse buffer holds 512 samples. When the east edge is held off, the buffer fills and ``bf_ready`` falls, and it rises again once the east edge drains the buffer. A second pulse that will be combined also waits (``bf_ready`` falls after its ``bf_start`` sample) while the previous combined pulse has not completely left the east edge. First pulses and discarded pulses never wait for the east edge.
 
-``hf_valid``, ``hf_data`` and ``hf_start`` come straight from flip-flops. Once a combined pulse has started on the east edge, and while the west edge delivers at full rate, the east edge offers one sample every cycle until the pulse ends. After the last second-pulse sample the rest of the pulse drains at one sample per cycle without waiting for input.
+``hf_valid``, ``hf_data`` and ``hf_start`` come straight from flip-flops. Once a combined pulse has started on the east edge, and while the west edge delivers at full rate, the east edge offers one sample every cycle until the pulse ends. After the last second-pulse sample the rest of the pulse drains without waiting for further input. It can pause only while the last segment row's lags are computed, and every sample still meets the combine latency below.
 
 Latency
 -------

@@ -388,7 +388,7 @@ package wagtail_model_pkg;
       longint filtered;
 
       for (int tap = 0; tap < TAPS; tap++)
-        accumulator += longint'(COEFFICIENT[phase][tap]) * x2_at(line, depth + whole + tap - 2);
+        accumulator += longint'(coefficient(phase, tap)) * x2_at(line, depth + whole + tap - 2);
 
       filtered = (accumulator + 8192) >>> 14;
       if (filtered > 32767) filtered = 32767;

@@ -1,9 +1,9 @@
 // Second-pulse buffer, first-pulse delay copy and lag queues of the combined pulse.
-// Second-pulse samples are paired per line and written to a circle of 64 words per line,
-// and the first-pulse words from the delay bus go to the same addresses of a second macro.
-// We count what each line has stored and stop the input before a word that the combiner may
-// still read is overwritten. The pulse ends when it has been sent east and every delay word
-// and lag of it has come in, and then all per-pulse state clears for the next one.
+// Second-pulse samples are paired per line into a circle of 64 words per line, and the words
+// from the delay bus go to the same addresses of the other macro. We count what each line has
+// stored and hold the input before it could overwrite a word that the combiner may still read.
+// Once the pulse has left the east edge and all of its delay words and lags are in, every
+// per-pulse count clears for the next pulse.
 module align_buffer (
   input  logic              clk,
   input  logic              rst_n,
@@ -107,6 +107,12 @@ module align_buffer (
 
   assign pair_index = second_pairs[pair_line];
 
+  always_ff @(posedge clk) begin
+    if (accept && !sample_depth[0]) begin
+      held_sample[sample_line] <= sample_data;
+    end
+  end
+
   // Macro port registers
   logic        second_write_enable;
   logic [7:0]  second_write_address;
@@ -136,9 +142,6 @@ module align_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (accept && !sample_depth[0]) begin
-      held_sample[sample_line] <= sample_data;
-    end
     second_write_address <= {pair_line, pair_index[5:0]};
     second_write_data <= pair_word;
     second_read_address_q <= second_read_address;
@@ -173,7 +176,8 @@ module align_buffer (
     first_read_data <= first_macro_data;
   end
 
-  // Lag queues, four entries per line
+  // Lag queues of four entries per line. No sample beyond depth 32 * issue_row + 113 is taken,
+  // which keeps the lags of every line within three segments of its own.
   logic [8:0]      lag_entry [4][4];
   logic [3:0][6:0] lag_written;
   logic [3:0][6:0] lag_read;
@@ -295,9 +299,18 @@ module align_buffer (
     end
   end
 
+  // Checks start after the first reset, because the flops hold random values until then.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Interface assumptions
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       if (accept && sample_start) begin
         assert (second_start_ready && !active);
       end
@@ -307,6 +320,12 @@ module align_buffer (
       if (result_valid) begin
         assert (result_segment == result_slot[5:0]);
         assert (result_slot - lag_read[result_line] < 7'd4);
+      end
+      if (accept) begin
+        assert (sample_line == received[1:0] && sample_depth == received[12:2]);
+      end
+      if (second_end) begin
+        assert (second_count == received_next && !ending);
       end
       if (delay_valid) begin
         assert ({1'b0, delay_pair} == first_pairs[delay_line]);

@@ -176,11 +176,22 @@ module axi_regs #(
     end
   end
 
+  // Checks wait for the first reset, because the state is random before it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // tally overflow, which needs clk_axi slower than one edge in three clk cycles
   always @(posedge clk) begin
-    for (int index = 0; index < 4; index++) begin
-      if (!clk_axi_en && event_strobe[index]) begin
-        assert (event_pending[index] != 2'd3);
+    if (reset_seen && rst_n) begin
+      for (int index = 0; index < 4; index++) begin
+        if (!clk_axi_en && event_strobe[index]) begin
+          assert (event_pending[index] != 2'd3);
+        end
       end
     end
   end

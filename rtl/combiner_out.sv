@@ -1,10 +1,9 @@
-// Issues the combined pulse in stream order, one sample per cycle, and sends it east.
-// Each line has two banks of four second-pulse words: one serves the segment being issued
-// and slides by a word every two samples, the other is filled for the next segment as soon
-// as that segment's lag is known. A sample issues when its row's lags are all known, its bank
-// holds its taps, its first-pulse word is in the delay copy and the east buffer has a credit.
-// The interpolator output meets the first-pulse sample in the summer, and the sum waits in an
-// eight-entry buffer ahead of the east flops, so hf_ready never stalls the pipeline.
+// Issues the combined pulse in stream order, at most one sample per cycle, and sends it east.
+// Each line has two banks of four second-pulse words. One serves the segment being issued and
+// slides by a word every two samples, and the other is filled for the next segment as soon as
+// that segment's lag is known. A sample issues when its row's lags are known, its bank holds its
+// taps, its first-pulse word is stored and the east buffer has a credit, so hf_ready never
+// stalls the interpolator and summer.
 module combiner_out (
   input  logic              clk,
   input  logic              rst_n,
@@ -36,14 +35,19 @@ module combiner_out (
   input  logic              hf_ready
 );
 
-  // A segment's 32 samples use words floor(b / 2) to floor((b + 36) / 2), b = 32s + I - 2.
+  // A segment whose first tap is at depth b = 32s + I - 2 reads words floor(b / 2) to
+  // floor((b + 36) / 2), which is always 19 words.
   localparam logic [4:0] SEGMENT_WORDS = 5'd19;
+
+  // With hf_ready high a credit comes back seven cycles after its issue, so the buffer's
+  // eight entries and the output flops give nine credits and a margin of two.
   localparam int BUFFER_DEPTH = 8;
   localparam logic [3:0] CREDITS = 4'(BUFFER_DEPTH + 1);
 
   // Bank state, bank index {line, segment parity}
   logic [7:0]             bank_active;
   logic [7:0][2:0]        bank_count;
+  logic [7:0][1:0]        bank_head;
   logic [7:0]             bank_offset;
   logic [7:0][11:0]       bank_fetch;
   logic [7:0][4:0]        bank_remaining;
@@ -52,7 +56,7 @@ module combiner_out (
   logic [3:0][6:0]        next_segment;
   logic [3:0]             current_parity;
 
-  // Issue position: line in bits 1:0, depth in bits 12:2
+  // Issue position, line in bits 1:0 and depth in bits 12:2
   logic [13:0] position;
   logic [1:0]  issue_line;
   logic [10:0] issue_depth;
@@ -82,7 +86,7 @@ module combiner_out (
     end
   end
 
-  // Fetch tags: stage 2 meets the registered read data
+  // Fetch tags, stage 2 meets the read data register
   logic [2:0]      fetch_valid;
   logic [2:0][2:0] fetch_bank;
   logic [2:0]      fetch_zero;
@@ -112,9 +116,9 @@ module combiner_out (
     assign request[bank] = bank_active[bank] && bank_remaining[bank] != 5'd0 && bank_count[bank] + in_flight[bank] < 3'd4 && available && !pulse_clear;
   end
 
-  // Port B arbitration: the banks being issued first, then the banks being filled for their
-  // next segment, each in issue order from the line that issues next. A bank being issued
-  // must get its word within four cycles of a shift to keep its line at full rate.
+  // Port B arbitration. Banks being issued go first, because after a shift the word must be
+  // granted within four cycles to keep the line at full rate. Banks being filled for the next
+  // segment come second. Within each group the line that issues next goes first.
   logic [7:0] ordered;
   logic       grant;
   logic [2:0] grant_bank;
@@ -202,23 +206,22 @@ module combiner_out (
   assign start_ready = position != 14'd0 || (line_ready == 4'hf && start_timer == START_CYCLES);
   assign issue = bank_ready && row_ready && first_ready && start_ready && credits != 4'd0 && !pulse_clear;
 
-  // Bank updates
+  // Bank updates. A bank is a circle of four words from bank_head, and a shift only moves
+  // the head, so each word register loads nothing but arriving words.
   logic [7:0] shift;
   logic [7:0] finish;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_update
-    logic [2:0] slot;
+    logic [1:0] slot;
 
     assign shift[bank] = issue && issue_bank == 3'(bank) && bank_offset[bank];
     assign finish[bank] = issue && issue_bank == 3'(bank) && issue_depth[4:0] == 5'd31;
-    assign slot = bank_count[bank] - 3'(shift[bank]);
+    assign slot = bank_head[bank] + bank_count[bank][1:0];
 
     for (genvar word = 0; word < 4; word++) begin : g_word
       always_ff @(posedge clk) begin
-        if (append[bank] && slot == 3'(word)) begin
+        if (append[bank] && slot == 2'(word)) begin
           bank_word[bank][word] <= append_data;
-        end else if (shift[bank] && word < 3) begin
-          bank_word[bank][word] <= bank_word[bank][(word + 1) % 4];
         end
       end
     end
@@ -235,6 +238,7 @@ module combiner_out (
       if (!rst_n) begin
         bank_active[bank] <= 1'b0;
         bank_count[bank] <= '0;
+        bank_head[bank] <= '0;
         bank_offset[bank] <= 1'b0;
         bank_fetch[bank] <= '0;
         bank_remaining[bank] <= '0;
@@ -254,6 +258,7 @@ module combiner_out (
         bank_count[bank] <= '0;
       end else begin
         bank_count[bank] <= bank_count[bank] - 3'(shift[bank]) + 3'(append[bank]);
+        bank_head[bank] <= bank_head[bank] + 2'(shift[bank]);
         if (issue && issue_bank == 3'(bank)) begin
           bank_offset[bank] <= !bank_offset[bank];
         end
@@ -289,18 +294,22 @@ module combiner_out (
     end
   end
 
-  // Taps of the issued sample
-  logic [7:0][15:0] window;
-  logic [5:0][15:0] taps;
+  // Taps of the issued sample, rotated from the bank head and offset
+  logic [7:0][15:0]  window;
+  logic [2:0]        rotation;
+  logic [255:0]      doubled;
+  logic [7:0][15:0]  rotated;
+  logic [5:0][15:0]  taps;
 
   for (genvar word = 0; word < 4; word++) begin : g_window
     assign window[2 * word] = bank_word[issue_bank][word][15:0];
     assign window[2 * word + 1] = bank_word[issue_bank][word][31:16];
   end
 
-  for (genvar tap = 0; tap < 6; tap++) begin : g_tap
-    assign taps[tap] = bank_offset[issue_bank] ? window[tap + 1] : window[tap];
-  end
+  assign rotation = {bank_head[issue_bank], bank_offset[issue_bank]};
+  assign doubled = {window, window};
+  assign rotated = 128'(doubled >> {rotation, 4'd0});
+  assign taps = rotated[5:0];
 
   logic        interpolated_valid;
   logic [15:0] interpolated;
@@ -316,7 +325,7 @@ module combiner_out (
     .out_sample (interpolated)
   );
 
-  // Sideband beside the interpolator; stage 0 reads the first-pulse word
+  // Sideband beside the interpolator, stage 0 reads the first-pulse word
   logic [3:0] side_valid;
   logic [3:0] side_start;
   logic [3:0] side_half;
@@ -398,9 +407,18 @@ module combiner_out (
 
   assign east_done = second_complete && position == {combined_rows, 7'd0} && credits == CREDITS;
 
+  // Checks start after the first reset, because the flops hold random values until then.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Pipeline checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (interpolated_valid == side_valid[3]);
       assert (!(side_valid[3] && buffer_count == 4'(BUFFER_DEPTH) && !pop));
       for (int bank = 0; bank < 8; bank++) begin

@@ -1,8 +1,9 @@
 // Six-tap, sixteen-phase fractional delay of the second pulse, in direct form.
-// Every cycle one line's six taps and phase may enter, and the rounded, saturated sample
-// leaves four cycles later. Each product is cut at bit 8 of its coefficient and the two
-// partial products are registered, then the pair sums, then the rounded total.
-// The data registers run on a gated clock that is open while anything is in flight.
+// Each cycle one line's six taps and phase may enter, and the rounded, saturated sample
+// leaves four cycles later. The coefficients are looked up on entry, every product is cut at
+// bit 8 of its coefficient, and the two partial products, the pair sums and the result are
+// registered in turn. The data registers run on a clock that is gated off while nothing is in
+// flight.
 module interpolator
   import interpolator_coefficients_pkg::*;
 (
@@ -16,13 +17,14 @@ module interpolator
   output logic [15:0]      out_sample
 );
 
-  // Signed width of one tap's coefficients over all phases, at least 9 bits
+  // Signed width of one tap's coefficients over all phases, at least 9 so that the part
+  // above bit 8 has a bit
   function automatic int coefficient_width(int tap);
     int width;
     int value;
     width = 9;
     for (int phase = 0; phase < PHASES; phase++) begin
-      value = int'($signed(COEFFICIENT[phase][tap]));
+      value = int'($signed(coefficient(phase, tap)));
       for (int bits = 9; bits < 16; bits++) begin
         if (width == bits && (value >= (1 << (bits - 1)) || value < -(1 << (bits - 1)))) begin
           width = bits + 1;
@@ -55,33 +57,32 @@ module interpolator
     .gated_clk   (gated_clk)
   );
 
-  // Stage 0: taps and phase
+  // Stage 0 taps and coefficients, stage 1 partial products, stage 2 pair sums
   logic signed [15:0] tap_sample [TAPS];
-  logic [3:0]         phase;
+  logic signed [31:0] term [TAPS];
+  logic signed [31:0] pair_sum [TAPS / 2];
 
   always_ff @(posedge gated_clk) begin
     for (int tap = 0; tap < TAPS; tap++) begin
       tap_sample[tap] <= in_taps[tap];
     end
-    phase <= in_phase;
   end
-
-  // Stage 1: partial products, stage 2: pair sums
-  logic signed [31:0] term [TAPS];
-  logic signed [31:0] pair_sum [TAPS / 2];
 
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
     localparam int WIDTH = coefficient_width(tap);
 
-    logic signed [WIDTH-1:0]   coefficient;
+    logic signed [WIDTH-1:0]   tap_coefficient;
     logic signed [8:0]         coefficient_low;
     logic signed [WIDTH-9:0]   coefficient_high;
     logic signed [23:0]        product_low;
     logic signed [WIDTH+7:0]   product_high;
 
-    assign coefficient = COEFFICIENT[phase][tap][WIDTH-1:0];
-    assign coefficient_low = {1'b0, coefficient[7:0]};
-    assign coefficient_high = coefficient[WIDTH-1:8];
+    always_ff @(posedge gated_clk) begin
+      tap_coefficient <= WIDTH'(coefficient(int'(in_phase), tap));
+    end
+
+    assign coefficient_low = {1'b0, tap_coefficient[7:0]};
+    assign coefficient_high = tap_coefficient[WIDTH-1:8];
 
     always_ff @(posedge gated_clk) begin
       product_low <= tap_sample[tap] * coefficient_low;
@@ -97,7 +98,7 @@ module interpolator
     end
   end
 
-  // Stage 3: rounding and saturation
+  // Stage 3 rounding and saturation
   logic signed [31:0] total;
   logic signed [17:0] rounded;
 

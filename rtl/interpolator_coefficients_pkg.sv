@@ -4,23 +4,101 @@ package interpolator_coefficients_pkg;
   localparam int PHASES = 16;
   localparam int TAPS = 6;
 
-  localparam logic signed [15:0] COEFFICIENT [PHASES][TAPS] = '{
-    '{     0,      0,  16384,      0,      0,      0},
-    '{   190,   -772,  16272,    919,   -232,      7},
-    '{   335,  -1393,  15936,   1977,   -501,     30},
-    '{   436,  -1862,  15384,   3157,   -799,     68},
-    '{   493,  -2184,  14628,   4440,  -1114,    121},
-    '{   513,  -2367,  13685,   5800,  -1432,    185},
-    '{   499,  -2425,  12583,   7206,  -1736,    257},
-    '{   459,  -2372,  11349,   8624,  -2007,    331},
-    '{   401,  -2226,  10017,  10017,  -2226,    401},
-    '{   331,  -2007,   8624,  11349,  -2372,    459},
-    '{   257,  -1736,   7206,  12583,  -2425,    499},
-    '{   185,  -1432,   5800,  13685,  -2367,    513},
-    '{   121,  -1114,   4440,  14628,  -2184,    493},
-    '{    68,   -799,   3157,  15384,  -1862,    436},
-    '{    30,   -501,   1977,  15936,  -1393,    335},
-    '{     7,   -232,    919,  16272,   -772,    190}
-  };
+  function automatic logic signed [15:0] coefficient(input int phase, input int tap);
+    case (phase * TAPS + tap)
+      2: return 16'sd16384;
+      6: return 16'sd190;
+      7: return -16'sd772;
+      8: return 16'sd16272;
+      9: return 16'sd919;
+      10: return -16'sd232;
+      11: return 16'sd7;
+      12: return 16'sd335;
+      13: return -16'sd1393;
+      14: return 16'sd15936;
+      15: return 16'sd1977;
+      16: return -16'sd501;
+      17: return 16'sd30;
+      18: return 16'sd436;
+      19: return -16'sd1862;
+      20: return 16'sd15384;
+      21: return 16'sd3157;
+      22: return -16'sd799;
+      23: return 16'sd68;
+      24: return 16'sd493;
+      25: return -16'sd2184;
+      26: return 16'sd14628;
+      27: return 16'sd4440;
+      28: return -16'sd1114;
+      29: return 16'sd121;
+      30: return 16'sd513;
+      31: return -16'sd2367;
+      32: return 16'sd13685;
+      33: return 16'sd5800;
+      34: return -16'sd1432;
+      35: return 16'sd185;
+      36: return 16'sd499;
+      37: return -16'sd2425;
+      38: return 16'sd12583;
+      39: return 16'sd7206;
+      40: return -16'sd1736;
+      41: return 16'sd257;
+      42: return 16'sd459;
+      43: return -16'sd2372;
+      44: return 16'sd11349;
+      45: return 16'sd8624;
+      46: return -16'sd2007;
+      47: return 16'sd331;
+      48: return 16'sd401;
+      49: return -16'sd2226;
+      50: return 16'sd10017;
+      51: return 16'sd10017;
+      52: return -16'sd2226;
+      53: return 16'sd401;
+      54: return 16'sd331;
+      55: return -16'sd2007;
+      56: return 16'sd8624;
+      57: return 16'sd11349;
+      58: return -16'sd2372;
+      59: return 16'sd459;
+      60: return 16'sd257;
+      61: return -16'sd1736;
+      62: return 16'sd7206;
+      63: return 16'sd12583;
+      64: return -16'sd2425;
+      65: return 16'sd499;
+      66: return 16'sd185;
+      67: return -16'sd1432;
+      68: return 16'sd5800;
+      69: return 16'sd13685;
+      70: return -16'sd2367;
+      71: return 16'sd513;
+      72: return 16'sd121;
+      73: return -16'sd1114;
+      74: return 16'sd4440;
+      75: return 16'sd14628;
+      76: return -16'sd2184;
+      77: return 16'sd493;
+      78: return 16'sd68;
+      79: return -16'sd799;
+      80: return 16'sd3157;
+      81: return 16'sd15384;
+      82: return -16'sd1862;
+      83: return 16'sd436;
+      84: return 16'sd30;
+      85: return -16'sd501;
+      86: return 16'sd1977;
+      87: return 16'sd15936;
+      88: return -16'sd1393;
+      89: return 16'sd335;
+      90: return 16'sd7;
+      91: return -16'sd232;
+      92: return 16'sd919;
+      93: return 16'sd16272;
+      94: return -16'sd772;
+      95: return 16'sd190;
+      default: return 16'sd0;
+    endcase
+  endfunction
 
 endpackage

@@ -202,10 +202,21 @@ module lag_estimator #(
     end
   end
 
+  // Checks wait for the first reset, because the state is random before it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // slot overrun would mean a result took longer than a segment
   always @(posedge clk) begin
-    if (half_valid) begin
-      assert (!slot_valid[half_line]);
+    if (reset_seen && rst_n) begin
+      if (half_valid) begin
+        assert (!slot_valid[half_line]);
+      end
     end
   end
 
@@ -293,13 +304,15 @@ module lag_estimator #(
 
   // the chosen remainder stays below E1 E2 < 2^38 while the division is valid
   always @(posedge clk) begin
-    if (busy && (step >= 5'd8) && (step <= 5'd15) && work_positive && !saturate) begin
-      if (!less_three[40]) begin
-        assert (less_three[39:38] == 2'd0);
-      end else if (!less_two[40]) begin
-        assert (less_two[39:38] == 2'd0);
-      end else if (!less_one[40]) begin
-        assert (less_one[39:38] == 2'd0);
+    if (reset_seen && rst_n) begin
+      if (busy && (step >= 5'd8) && (step <= 5'd15) && work_positive && !saturate) begin
+        if (!less_three[40]) begin
+          assert (less_three[39:38] == 2'd0);
+        end else if (!less_two[40]) begin
+          assert (less_two[39:38] == 2'd0);
+        end else if (!less_one[40]) begin
+          assert (less_one[39:38] == 2'd0);
+        end
       end
     end
   end

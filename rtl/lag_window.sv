@@ -265,16 +265,27 @@ module lag_window #(
     end
   end
 
+  // Checks wait for the first reset, because the state is random before it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a sample may use the window only when it is complete, and a centre only lands in a free shadow
   always @(posedge clk) begin
-    if (consume) begin
-      assert (live_ready && !swap_pending);
-    end
-    if (advance) begin
-      assert (queue_count != 2'd0);
-    end
-    if (centre_valid) begin
-      assert (!swap_pending && !swap);
+    if (reset_seen && rst_n) begin
+      if (consume) begin
+        assert (live_ready && !swap_pending);
+      end
+      if (advance) begin
+        assert (queue_count != 2'd0);
+      end
+      if (centre_valid) begin
+        assert (!swap_pending && !swap);
+      end
     end
   end
 

@@ -1,7 +1,7 @@
 // Wagtail-PIC pulse-inversion combiner, top level
 
 module wagtail #(
-  parameter int LAG_COUNT = 9
+  parameter int LAG_COUNT = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -101,7 +101,7 @@ module wagtail_tb;
   string phase = "start";
   int seed = 1;
   bit trace = 1'b0;
-  int lag_count = 9;
+  int lag_count = 0;
   bit lag_count_known = 1'b0;
   longint watchdog_limit = 400000;
 
@@ -158,6 +158,7 @@ module wagtail_tb;
   int pulse_position = 0;
   int combined_count = 0;
   longint last_start_edge = 0;
+  longint stored_edge = 0;
   bit bench_stored = 1'b0;
   int incoming_first[PULSE_SAMPLES];
   int stored_first[PULSE_SAMPLES];
@@ -172,12 +173,17 @@ module wagtail_tb;
   bit east_offered = 1'b0;
   logic [16:0] offered_data = '0;
   logic offered_start = 1'b0;
-  bit continuous_east = 1'b0;
-  bit drain_watch = 1'b0;
-  int drain_idle = 0;
-  int drain_idle_most = 0;
-  int drains_checked = 0;
   int saturated_outputs = 0;
+
+  // Combined pulses on their way from the west to the east edge
+  combined_timing west_record;
+  combined_timing east_record;
+  combined_timing waiting_records[$];
+  longint ready_low_count = 0;
+  int drain_pause_most = 0;
+  int drains_checked = 0;
+  int timed_pulses = 0;
+  int combine_latency_most = 0;
 
   logic [1:0] last_line = '0;
   logic [5:0] last_segment = '0;
@@ -186,6 +192,9 @@ module wagtail_tb;
   logic last_weak = 1'b0;
   longint north_edges[$];
   int north_pulse = 0;
+  int pulse_lags[LINES][SEGMENTS];
+  bit pulse_weak[LINES][SEGMENTS];
+  longint pulse_result_edges[LINES][SEGMENTS];
 
   // Figures of the workload
   bit measure = 1'b0;
@@ -208,18 +217,13 @@ module wagtail_tb;
   bit [31:0] settings_shadow = SETTINGS_DEFAULT;
   int counter_shadow[4] = '{0, 0, 0, 0};
   int counter_optional[4] = '{0, 0, 0, 0};
-  int weak_late_shadow = 0;
   longint transmit_events[$];
   longint weak_events[$];
-  longint weak_late_events[$];
   longint framing_events[$];
   longint orphan_events[$];
   longint optional_events[$];
   int optional_counters[$];
-  bit weak_early_fits = 1'b1;
-  bit weak_late_fits = 1'b1;
-  bit [1:0] status_history[16];
-  bit status_wild[16];
+  bit [1:0] status_after[16];
 
   // AXI slave as the bench expects it
   bit address_held = 1'b0;
@@ -233,8 +237,6 @@ module wagtail_tb;
   longint read_from = 0;
   bit [31:0] read_choices[$];
   bit [31:0] read_mask = 32'hFFFF_FFFF;
-  bit read_any = 1'b0;
-  bit read_weak = 1'b0;
   logic [37:0] axi_outputs_before = '0;
   bit axi_outputs_steady = 1'b0;
 
@@ -299,6 +301,11 @@ module wagtail_tb;
     return is_axi_edge(after + 1) ? after + 1 : after + 2;
   endfunction
 
+  // A counter event of edge E is counted at the first clk_axi edge at or after E + 2
+  function automatic longint counting_edge(longint moment);
+    return is_axi_edge(moment + 2) ? moment + 2 : moment + 3;
+  endfunction
+
   function automatic bit [31:0] settings_word(bit enable, int shift, int threshold);
     return {8'h00, 8'(threshold), 4'h0, 4'(shift), 7'h00, enable};
   endfunction
@@ -326,6 +333,7 @@ module wagtail_tb;
     track_resets();
     commit_actions();
     apply_core_reset();
+    remember_status();
     check_west_ready();
     check_east();
     check_north();
@@ -335,7 +343,6 @@ module wagtail_tb;
     else
       axi_between_edges();
     check_axi_levels();
-    remember_status();
     if (cycle >= watchdog_limit) begin
       $display("BENCH FAIL: watchdog at edge %0d in test %s", cycle, test_name);
       $error("watchdog: test %s did not finish within %0d edges", test_name, watchdog_limit);
@@ -357,7 +364,9 @@ module wagtail_tb;
     pulse_position = 0;
     bench_stored = 1'b0;
     east_position = 0;
-    drain_watch = 1'b0;
+    west_record = null;
+    east_record = null;
+    waiting_records.delete();
     east_offered = 1'b0;
     last_line = '0;
     last_segment = '0;
@@ -412,10 +421,8 @@ module wagtail_tb;
       settings_shadow = SETTINGS_DEFAULT;
       counter_shadow = '{0, 0, 0, 0};
       counter_optional = '{0, 0, 0, 0};
-      weak_late_shadow = 0;
       transmit_events.delete();
       weak_events.delete();
-      weak_late_events.delete();
       framing_events.delete();
       orphan_events.delete();
     end
@@ -443,6 +450,7 @@ module wagtail_tb;
       return;
     case (counter)
       TRANSMITS: transmit_events.push_back(moment);
+      WEAK: weak_events.push_back(moment);
       FRAMING: framing_events.push_back(moment);
       ORPHANS: orphan_events.push_back(moment);
       default: ;
@@ -450,28 +458,24 @@ module wagtail_tb;
   endfunction
 
   function automatic void count_events();
-    while (optional_events.size() > 0 && optional_events[0] < cycle) begin
+    while (optional_events.size() > 0 && counting_edge(optional_events[0]) <= cycle) begin
       counter_optional[optional_counters[0]]++;
       void'(optional_events.pop_front());
       void'(optional_counters.pop_front());
     end
-    while (transmit_events.size() > 0 && transmit_events[0] < cycle) begin
+    while (transmit_events.size() > 0 && counting_edge(transmit_events[0]) <= cycle) begin
       counter_shadow[TRANSMITS] = (counter_shadow[TRANSMITS] + 1) & 'hFFFF;
       void'(transmit_events.pop_front());
     end
-    while (weak_events.size() > 0 && weak_events[0] < cycle) begin
+    while (weak_events.size() > 0 && counting_edge(weak_events[0]) <= cycle) begin
       counter_shadow[WEAK] = (counter_shadow[WEAK] + 1) & 'hFFFF;
       void'(weak_events.pop_front());
     end
-    while (weak_late_events.size() > 0 && weak_late_events[0] < cycle) begin
-      weak_late_shadow = (weak_late_shadow + 1) & 'hFFFF;
-      void'(weak_late_events.pop_front());
-    end
-    while (framing_events.size() > 0 && framing_events[0] < cycle) begin
+    while (framing_events.size() > 0 && counting_edge(framing_events[0]) <= cycle) begin
       counter_shadow[FRAMING] = (counter_shadow[FRAMING] + 1) & 'hFFFF;
       void'(framing_events.pop_front());
     end
-    while (orphan_events.size() > 0 && orphan_events[0] < cycle) begin
+    while (orphan_events.size() > 0 && counting_edge(orphan_events[0]) <= cycle) begin
       counter_shadow[ORPHANS] = (counter_shadow[ORPHANS] + 1) & 'hFFFF;
       void'(orphan_events.pop_front());
     end
@@ -541,6 +545,8 @@ module wagtail_tb;
       record_event(ORPHANS, action.moment);
 
     if (action.start) begin
+      if (pulse_kind == COMBINED_IN)
+        close_west_record();
       pulse_kind = new_kind;
       pulse_position = 0;
       bench_stored = 1'b0;
@@ -548,6 +554,9 @@ module wagtail_tb;
       if (new_kind == COMBINED_IN) begin
         combined_count++;
         combined_first = stored_first;
+        west_record = new();
+        west_record.ready_low_before_start = ready_low_count;
+        waiting_records.push_back(west_record);
         // The previous combined pulse has not left the east edge yet, so this one waits
         if (model.east.size() > 0) begin
           waits_seen++;
@@ -561,24 +570,45 @@ module wagtail_tb;
     if (pulse_kind != NO_PULSE_IN) begin
       if (pulse_kind == FIRST_IN)
         incoming_first[pulse_position] = int'($signed(action.data));
-      if (pulse_kind == COMBINED_IN && measure && combined_count <= 3)
-        second_edges[combined_count - 1][pulse_position] = action.moment;
+      if (pulse_kind == COMBINED_IN) begin
+        west_record.take(action.moment);
+        if (measure && combined_count <= 3)
+          second_edges[combined_count - 1][pulse_position] = action.moment;
+      end
       pulse_position++;
       if (pulse_position == PULSE_SAMPLES) begin
         if (pulse_kind == FIRST_IN) begin
           stored_first = incoming_first;
           bench_stored = 1'b1;
+          stored_edge = action.moment;
         end
-        if (pulse_kind == COMBINED_IN && east_ready_permille >= 1000 && !east_hold_low) begin
-          drain_watch = 1'b1;
-          drain_idle = 0;
-        end
+        if (pulse_kind == COMBINED_IN)
+          close_west_record();
         pulse_kind = NO_PULSE_IN;
       end
     end
 
     if (bench_stored != model.stored())
       fail("bench and model disagree on the stored first pulse");
+  endfunction
+
+  // A second pulse that ends early sends its complete rows east, and one without any sends nothing
+  function automatic void close_west_record();
+    if (west_record.received == PULSE_SAMPLES)
+      west_record.expected = PULSE_SAMPLES;
+    else
+      west_record.expected = ROW_SAMPLES * (west_record.received / ROW_SAMPLES);
+    west_record.ready_low_before_drain = ready_low_count;
+    if (west_record.expected == 0) begin
+      if (waiting_records.size() == 0 || waiting_records[$] != west_record)
+        fail("bench: a combined pulse with nothing to send east is not the last one waiting");
+      else
+        void'(waiting_records.pop_back());
+    end
+    // A short second pulse may have sent all its rows before it ended
+    if (west_record == east_record && east_record.sent == east_record.expected)
+      east_record_done();
+    west_record = null;
   endfunction
 
   // West edge
@@ -644,26 +674,13 @@ module wagtail_tb;
 
   function automatic void check_east();
     bit cut;
-    bit within_pulse;
+    if (!hf_ready)
+      ready_low_count++;
     if (!checks_on)
       return;
     cut = core_held(cycle);
-    within_pulse = east_position > 0 && east_position < PULSE_SAMPLES;
-
-    if (continuous_east && within_pulse && !hf_valid && !cut)
-      fail($sformatf("east edge idle after %0d samples of a combined pulse at full rate", east_position));
-    // Once the second pulse is complete, only the last rows' lag estimates may hold the east edge,
-    // and for less than the 320-cycle combine limit
-    if (drain_watch && !cut) begin
-      if (!hf_ready)
-        drain_watch = 1'b0;
-      else if (!hf_valid) begin
-        drain_idle++;
-        if (drain_idle == 320)
-          fail($sformatf("east drain idle for %0d cycles after %0d samples, with the second pulse complete",
-                         drain_idle, east_position));
-      end
-    end
+    if (!cut)
+      check_east_pace();
 
     if (hf_valid && hf_ready) begin
       if (model.east.size() == 0)
@@ -671,6 +688,7 @@ module wagtail_tb;
       else begin
         east_sample_t expected = model.east.pop_front();
         east_checks++;
+        east_record_sample(expected.start);
         if (hf_data !== expected.data || hf_start !== expected.start)
           fail($sformatf("east sample %0d: got %05h start %0b, expected %05h start %0b",
                          expected.start ? 0 : east_position, hf_data, hf_start, expected.data, expected.start));
@@ -686,12 +704,6 @@ module wagtail_tb;
             east_edges[east_pulses - 1][east_position] = cycle;
         end
         east_position++;
-        if (east_position == PULSE_SAMPLES && drain_watch) begin
-          drains_checked++;
-          if (drain_idle > drain_idle_most)
-            drain_idle_most = drain_idle;
-          drain_watch = 1'b0;
-        end
       end
     end
 
@@ -705,6 +717,88 @@ module wagtail_tb;
     east_offered = hf_valid && !hf_ready && !cut;
     offered_data = hf_data;
     offered_start = hf_start;
+  endfunction
+
+  // East pace, before this edge's sample is taken. While the second pulse arrives at full rate the
+  // east edge sends a sample every cycle. After its last sample only the last row's lags may hold the
+  // drain, so it can pause only before sample 8067 (line 3, the last row's first depth), and at full
+  // rate only within the last row. Every sample meets the combine latency, so with hf_ready high since
+  // the bf_start none can be left 320 cycles after the last second-pulse sample. A backlog that
+  // hf_ready left behind takes its own time, so that deadline is not applied to it.
+  localparam int LAST_ROW = PULSE_SAMPLES - ROW_SAMPLES;
+  localparam int LAST_LAG_USE = LAST_ROW + LINES - 1;
+  localparam int COMBINE_LIMIT = 320;
+
+  function automatic void check_east_pace();
+    combined_timing record = east_record;
+    if (record == null && waiting_records.size() > 0)
+      record = waiting_records[0];
+    if (record == null)
+      return;
+
+    if (record == west_record && record.sent > 0 && record.full_rate && record.last_west_edge == cycle - 1 &&
+        ready_low_count == record.ready_low_before_start) begin
+      flow_checks++;
+      if (!hf_valid)
+        fail($sformatf("east edge idle after %0d samples while the second pulse arrives at full rate", record.sent));
+    end
+
+    if (record.expected != PULSE_SAMPLES || record.sent == PULSE_SAMPLES ||
+        ready_low_count != record.ready_low_before_drain)
+      return;
+    flow_checks++;
+    if (!hf_valid) begin
+      record.pause++;
+      if (trace)
+        $display("trace %0d: east drain pause at sample %0d", cycle, record.sent);
+      if (record.sent > LAST_LAG_USE)
+        fail($sformatf("east drain paused at sample %0d, after the last row's lags were all in use", record.sent));
+      else if (record.full_rate && record.sent < LAST_ROW)
+        fail($sformatf("east drain of a full-rate pulse paused at sample %0d, before the last row", record.sent));
+    end
+    if (!record.late && ready_low_count == record.ready_low_before_start &&
+        cycle > record.last_west_edge + COMBINE_LIMIT) begin
+      record.late = 1'b1;
+      fail($sformatf("east sample %0d not sent within %0d cycles of the last second-pulse sample",
+                     record.sent, COMBINE_LIMIT));
+    end
+  endfunction
+
+  // Each east sample against its combined pulse, and the pulse's figures once it has left
+  function automatic void east_record_sample(bit start);
+    if (start) begin
+      if (east_record != null)
+        fail($sformatf("bench: a combined pulse starts east with %0d samples of the last one unsent",
+                       east_record.expected - east_record.sent));
+      east_record = null;
+      if (waiting_records.size() == 0)
+        fail("bench: a combined pulse starts east with none waiting");
+      else
+        east_record = waiting_records.pop_front();
+    end
+    if (east_record == null)
+      return;
+    east_record.sent_at(cycle);
+    if (east_record.sent == east_record.expected)
+      east_record_done();
+  endfunction
+
+  function automatic void east_record_done();
+    if (east_record.expected == PULSE_SAMPLES && ready_low_count == east_record.ready_low_before_drain) begin
+      drains_checked++;
+      if (east_record.pause > drain_pause_most)
+        drain_pause_most = east_record.pause;
+    end
+    if (east_record.expected == PULSE_SAMPLES && east_record.full_rate &&
+        ready_low_count == east_record.ready_low_before_start) begin
+      timed_pulses++;
+      if (east_record.latency_most > combine_latency_most)
+        combine_latency_most = east_record.latency_most;
+      if (east_record.latency_most > COMBINE_LIMIT)
+        fail($sformatf("combine latency %0d cycles at east sample %0d, over the %0d-cycle limit",
+                       east_record.latency_most, east_record.latency_position, COMBINE_LIMIT));
+    end
+    east_record = null;
   endfunction
 
   // North edge
@@ -727,12 +821,9 @@ module wagtail_tb;
                          dp_line, dp_segment, lag, dp_weak, dp_quality,
                          expected.line, expected.segment, expected.lag, expected.is_weak, expected.quality));
       end
-      if (dp_weak) begin
-        if (!axi_reset_covers(cycle - 1))
-          weak_events.push_back(cycle - 1);
-        if (!axi_reset_covers(cycle))
-          weak_late_events.push_back(cycle);
-      end
+      // The event belongs to the edge that raised dp_valid
+      if (dp_weak)
+        record_event(WEAK, cycle - 1);
       north_edges.push_back(cycle);
       if (north_edges.size() > 4) begin
         flow_checks++;
@@ -757,6 +848,9 @@ module wagtail_tb;
             tracked_close++;
         end
       end
+      pulse_lags[dp_line][dp_segment] = lag;
+      pulse_weak[dp_line][dp_segment] = dp_weak;
+      pulse_result_edges[dp_line][dp_segment] = cycle - 1;
       last_line = dp_line;
       last_segment = dp_segment;
       last_lag = dp_lag;
@@ -774,15 +868,12 @@ module wagtail_tb;
   // ---------------------------------------------------------------------------
   // AXI slave, checked at clk_axi edges
 
+  // STATUS may show bit 0 as it was after any of the last three edges, and bit 1 after any of the last five
   function automatic void status_choices();
-    bit [31:0] now = {30'h0, model.active(), model.stored()};
-    read_choices.push_back(now);
-    for (int back = 1; back <= 8; back++) begin
-      int slot = int'((cycle - back) % 16);
-      if (status_wild[slot])
-        read_any = 1'b1;
-      read_choices.push_back({30'h0, status_history[slot]});
-    end
+    for (int active_back = 1; active_back <= 5; active_back++)
+      for (int stored_back = 1; stored_back <= 3; stored_back++)
+        read_choices.push_back({30'h0, status_after[(cycle - active_back) % 16][1],
+                                status_after[(cycle - stored_back) % 16][0]});
   endfunction
 
   int read_counter = -1;
@@ -797,8 +888,6 @@ module wagtail_tb;
     read_counter = -1;
     read_choices.delete();
     read_mask = 32'hFFFF_FFFF;
-    read_any = 1'b0;
-    read_weak = 1'b0;
     case (address[7:2])
       6'd0: begin
         read_choices.push_back({16'h5750, 8'(lag_count), 8'h01});
@@ -809,11 +898,7 @@ module wagtail_tb;
       6'd2: status_choices();
       6'd3: read_choices.push_back(32'h0);
       6'd4: counter_choices(TRANSMITS);
-      6'd5: begin
-        read_weak = 1'b1;
-        read_choices.push_back(32'(counter_shadow[WEAK]));
-        read_choices.push_back(32'(weak_late_shadow));
-      end
+      6'd5: counter_choices(WEAK);
       6'd6: counter_choices(FRAMING);
       6'd7: counter_choices(ORPHANS);
       default: read_choices.push_back(32'h0);
@@ -821,17 +906,13 @@ module wagtail_tb;
   endfunction
 
   function automatic void check_read_data();
-    bit matched = read_any;
+    bit matched = 1'b0;
     foreach (read_choices[index])
       if ((axi_rdata & read_mask) == (read_choices[index] & read_mask))
         matched = 1'b1;
     register_checks++;
-    if (read_weak) begin
-      weak_early_fits &= axi_rdata == read_choices[0];
-      weak_late_fits &= axi_rdata == read_choices[1];
-      if (!weak_early_fits && !weak_late_fits)
-        fail("WEAK fits neither the edge that raises dp_valid nor the edge that samples it");
-    end
+    if (trace)
+      $display("trace %0d: read %02h returns %08h", cycle, read_job.address, axi_rdata);
     if (!matched)
       fail($sformatf("read of %02h returned %08h, expected %08h", read_job.address, axi_rdata, read_choices[0]));
     else if (read_counter >= 0 && counter_optional[read_counter] > 0) begin
@@ -859,8 +940,6 @@ module wagtail_tb;
             counter_shadow[counter] = 0;
             counter_optional[counter] = 0;
           end
-        if (held_data[WEAK])
-          weak_late_shadow = 0;
         action.kind = CLEAR_ACTION;
         action.moment = cycle;
         action.value = {28'h0, held_data[3:0]};
@@ -976,10 +1055,9 @@ module wagtail_tb;
       fail($sformatf("rdata %08h while rvalid is low", axi_rdata));
   endfunction
 
+  // The model after every sample and reset of the last edge, and before this edge's east sample
   function automatic void remember_status();
-    int slot = int'(cycle % 16);
-    status_history[slot] = {model.active(), model.stored()};
-    status_wild[slot] = core_window.open;
+    status_after[(cycle - 1) % 16] = {model.active(), model.stored()};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1312,11 +1390,9 @@ module wagtail_tb;
     if (stray_at_release && first_accept_edge != release_edge + 3)
       fail($sformatf("first west sample taken at edge %0d, expected R + 3 = %0d", first_accept_edge, release_edge + 3));
     lag_count = int'(identity[15:8]);
-    if (lag_count < 7 || lag_count > 13 || lag_count % 2 == 0) begin
+    if (lag_count < 7 || lag_count > 13 || lag_count % 2 == 0)
       fail($sformatf("ID gives LAG_COUNT %0d, not an odd number from 7 to 13", lag_count));
-      lag_count = 9;
-    end
-    if (lag_count != 9)
+    else
       model = new(lag_count);
     lag_count_known = 1'b1;
     $display("%s: LAG_COUNT %0d from the ID register", test_name, lag_count);
@@ -1338,7 +1414,6 @@ module wagtail_tb;
     prologue(1'b0);
     watchdog_limit = cycle + 60000;
     east_always_ready = 1'b1;
-    continuous_east = 1'b1;
     measure = 1'b1;
     track_lags = 1'b1;
 
@@ -1639,29 +1714,46 @@ module wagtail_tb;
   // ---------------------------------------------------------------------------
   // registers: reset values, access types, strobes, ordering and collisions
 
-  // COUNTER_CLEAR lands at the clk_axi edge that counts an orphan's events, or one clk_axi cycle off
-  task automatic clear_meets_event(bit [3:0] mask, int shift_axi_cycles, bit start_on_axi_edge);
-    longint start;
-    longint landing;
-    phase = $sformatf("clear %b one clk_axi cycle off by %0d, bf_start on %0s edge", mask, shift_axi_cycles,
-                      start_on_axi_edge ? "a clk_axi" : "an odd");
-    step_to_axi_edge();
-    start = cycle + (start_on_axi_edge ? 8 : 9);
-    landing = next_axi_edge(start) + 2 * shift_axi_cycles;
-    for (longint moment = cycle + 1; moment < start || moment <= landing - 2; moment++) begin
+  // A counter clear that lands at edge landing and a read of address at edge sample, both begun two
+  // edges early, around count orphan starts on consecutive edges from edge start
+  task automatic clear_and_read_at(bit [3:0] mask, longint landing, bit [7:0] address, longint sample,
+                                   longint start = 0, int count = 0);
+    bit [31:0] data;
+    longint last = landing - 2 > sample - 2 ? landing - 2 : sample - 2;
+    if (count > 0 && start - 1 > last)
+      last = start - 1;
+    for (longint moment = cycle + 1; moment <= last; moment++) begin
       step_to(moment);
       if (moment == landing - 2)
         axi_write_start(CLEAR_ADDRESS, {28'h0, mask});
-      if (moment == start - 1) begin
-        push_beat(16'(drive_random.next()), 1'b1, 1'b1);
+      if (moment == sample - 2)
+        axi_read_start(address);
+      if (count > 0 && moment == start - 1) begin
+        for (int index = 0; index < count; index++)
+          push_beat(16'(drive_random.next()), 1'b1, 1'b1);
         push_strays(2);
       end
     end
     axi_write_wait();
-    reset_checks++;
-    if (last_start_edge != start || write_job.accept_edge != landing)
-      fail($sformatf("test: clear landed at %0d and bf_start at %0d, planned %0d and %0d",
-                     write_job.accept_edge, last_start_edge, landing, start));
+    axi_read_wait(data);
+    if (write_job.accept_edge != landing || read_job.accept_edge != sample)
+      fail($sformatf("test: clear at %0d and read at %0d, planned %0d and %0d",
+                     write_job.accept_edge, read_job.accept_edge, landing, sample));
+    if (count > 0 && last_start_edge != start + count - 1)
+      fail($sformatf("test: last bf_start at %0d, planned %0d", last_start_edge, start + count - 1));
+  endtask
+
+  // COUNTER_CLEAR lands at the clk_axi edge that counts an orphan's events, or one clk_axi cycle off,
+  // and a read at that edge does not see them yet
+  task automatic clear_meets_event(bit [3:0] mask, int shift_axi_cycles, bit start_on_axi_edge);
+    longint start;
+    longint counted;
+    phase = $sformatf("clear %b one clk_axi cycle off by %0d, bf_start on %0s edge", mask, shift_axi_cycles,
+                      start_on_axi_edge ? "a clk_axi" : "an odd");
+    step_to_axi_edge();
+    start = cycle + (start_on_axi_edge ? 8 : 9);
+    counted = counting_edge(start);
+    clear_and_read_at(mask, counted + 2 * shift_axi_cycles, ORPHANS_ADDRESS, counted, start, 1);
     read_check(ORPHANS_ADDRESS);
     read_check(FRAMING_ADDRESS);
   endtask
@@ -1744,6 +1836,59 @@ module wagtail_tb;
     wait_west_done();
   endtask
 
+  // STATUS read at edge sample, begun two edges early
+  task automatic status_at(longint sample);
+    bit [31:0] data;
+    step_to(sample - 2);
+    axi_read_start(STATUS_ADDRESS);
+    axi_read_wait(data);
+    if (read_job.accept_edge != sample)
+      fail($sformatf("test: STATUS read at %0d, planned %0d", read_job.accept_edge, sample));
+  endtask
+
+  // STATUS at the last edge of each bit's tolerance, where it must show the change: bit 0 three edges
+  // after the sample that changes it, bit 1 five edges after the bf_start or the last east sample
+  task automatic status_polling();
+    echo_scene scene = speckle_scene(1'b0);
+    longint last_first;
+    longint start;
+    longint finish;
+
+    // The first pulse ends and the next pulse starts on odd edges, so that each limit is a clk_axi edge
+    phase = "STATUS polled as a first pulse completes and a combined pulse starts";
+    step_to_axi_edge();
+    last_first = cycle + 1 + PULSE_SAMPLES;
+    start = last_first + 8;
+    push_pulse(scene, 1'b0, PULSE_SAMPLES, 1000, 1);
+    push_pulse(scene, 1'b1, PULSE_SAMPLES, 1000, 7);
+    status_at(last_first + 3);
+    status_at(start + 1);
+    status_at(start + 5);
+    if (stored_edge != last_first || last_start_edge != start)
+      fail($sformatf("test: first pulse stored at %0d and second pulse started at %0d, planned %0d and %0d",
+                     stored_edge, last_start_edge, last_first, start));
+
+    phase = "STATUS polled as a combined pulse leaves";
+    wait_west_done();
+    while (model.active())
+      step(1);
+    finish = cycle;
+    status_at(is_axi_edge(finish + 5) ? finish + 5 : finish + 6);
+
+    phase = "STATUS polled as a first pulse completes and the next bf_start clears it";
+    step_to_axi_edge();
+    last_first = cycle + 1 + PULSE_SAMPLES;
+    start = last_first + 8;
+    push_pulse(scene, 1'b0, PULSE_SAMPLES, 1000, 1);
+    push_pulse(scene, 1'b0, 20, 1000, 7);
+    status_at(last_first + 3);
+    status_at(start + 3);
+    if (stored_edge != last_first || last_start_edge != start)
+      fail($sformatf("test: first pulse stored at %0d and the next started at %0d, planned %0d and %0d",
+                     stored_edge, last_start_edge, last_first, start));
+    wait_west_done();
+  endtask
+
   task automatic run_registers();
     bit [31:0] data;
     bit [7:0] addresses[$] = '{8'h00, 8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20, 8'h24, 8'h3C,
@@ -1751,7 +1896,7 @@ module wagtail_tb;
     bit [7:0] read_only[$] = '{8'h00, 8'h08, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20, 8'h3C, 8'hFC, 8'h0B};
 
     prologue();
-    watchdog_limit = cycle + 40000;
+    watchdog_limit = cycle + 70000;
     east_always_ready = 1'b1;
 
     phase = "reset values and unmapped addresses";
@@ -1823,7 +1968,7 @@ module wagtail_tb;
     join
     read_all_registers();
 
-    // A clear and an event at one edge, and one clk_axi cycle either side
+    // A clear at the clk_axi edge that counts an event, and one clk_axi cycle either side
     for (int shift = -1; shift <= 1; shift++) begin
       clear_meets_event(4'b1000, shift, 1'b0);
       clear_meets_event(4'b1100, shift, 1'b1);
@@ -1845,6 +1990,7 @@ module wagtail_tb;
     read_check(ORPHANS_ADDRESS);
     read_check(SETTINGS_ADDRESS);
 
+    status_polling();
     threshold_handover();
   endtask
 
@@ -1947,7 +2093,7 @@ module wagtail_tb;
     flow_checks++;
     if (drains_checked == 0)
       fail("the drain after the last second-pulse sample was not seen");
-    $display("%s: the east edge was idle for %0d cycles while the last rows drained", test_name, drain_idle_most);
+    $display("%s: the east drain paused for %0d cycles at most", test_name, drain_pause_most);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2051,15 +2197,21 @@ module wagtail_tb;
 
   task automatic run_lags();
     echo_scene scene = new();
+    int half_span;
+    int centre;
     prologue();
+    half_span = (lag_count - 1) / 2;
     watchdog_limit = cycle + 45000;
     east_always_ready = 1'b1;
     track_lags = 1'b1;
     write_settings(1'b1, 6, 102);
 
-    // Line 0: strong +4 in segment 10, -1 from segment 12, then a centre change at every segment
-    lag_ramp(scene, 0, 0, 8, 0, 64);
-    lag_ramp(scene, 0, 9, 11, 64, 64);
+    // Line 0: strong +H in segment 10 and -1 from segment 12, then a centre change at every segment.
+    // Segment 12 is centred on +H, so -1 lies just below its window and the best value is at lag 0,
+    // the window's lower end. Segment 14 is then centred on 0 and finds -1. The peak follows H rather
+    // than the specification's +4 for nine lags, so the case holds for every LAG_COUNT (+3 for seven).
+    lag_ramp(scene, 0, 0, 8, 0, 16 * half_span);
+    lag_ramp(scene, 0, 9, 11, 16 * half_span, 16 * half_span);
     lag_ramp(scene, 0, 12, 19, -16, -16);
     for (int segment = 20; segment < 40; segment++)
       scene.set_segment_lag(0, segment, segment % 2 == 0 ? 40 : -24);
@@ -2101,6 +2253,10 @@ module wagtail_tb;
     scene.set_segment_lag(3, 33, 0);
     scene.build(scene_random);
 
+    // Segment 12 of line 0 holds one echo, because in speckle the sidelobes and chance peaks of a
+    // single segment can outweigh the small correlation left at lag 0 by a true lag of -1
+    scene.set_point_echo(0, 11 * SEGMENT_DEPTHS + 16, 13 * SEGMENT_DEPTHS + 15, 12 * SEGMENT_DEPTHS + 16, -16, 6000.0);
+
     // A bright first-pulse sample on each side of an exactly inverted segment
     scene.first[4 * (33 * 32 - 2) + 3] = 30000;
     scene.first[4 * (33 * 32 + 33) + 3] = -30000;
@@ -2113,6 +2269,12 @@ module wagtail_tb;
     push_pulse(scene, 1'b1);
     wait_west_done();
     wait_quiet();
+
+    centre = int'(wagtail_model_pkg::round_half_away(longint'(pulse_lags[0][10]), 16));
+    $display("%s: line 0 lags %0d, %0d and %0d/16 in segments 10, 12 and 14, with %0d lags", test_name,
+             pulse_lags[0][10], pulse_lags[0][12], pulse_lags[0][14], lag_count);
+    if (centre != half_span || pulse_lags[0][12] != 0 || pulse_lags[0][14] < -24 || pulse_lags[0][14] > -8)
+      fail("stimulus: line 0 does not peak at +H in segment 10, at the window's end in 12 and at -1 in 14");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2174,11 +2336,65 @@ module wagtail_tb;
     push_strays(2);
   endtask
 
+  // A transmit at full rate, from the next clk_axi edge plus idle edges. Returns its second pulse's bf_start edge.
+  task automatic transmit_from_axi_edge(echo_scene scene, int idle, output longint start);
+    longint mark;
+    step_to_axi_edge();
+    mark = west_pushed;
+    push_pulse(scene, 1'b0, PULSE_SAMPLES, 1000, idle);
+    push_pulse(scene, 1'b1);
+    wait_accepted(mark + PULSE_SAMPLES + 1);
+    step(1);
+    start = last_start_edge;
+  endtask
+
+  // WEAK events of three silent segments: their edges are learned from one transmit, and two more
+  // transmits, one edge apart, meet them with clears one clk_axi cycle before, at and after the
+  // counting edge, and with a read at that edge
+  task automatic weak_meets_clear();
+    echo_scene scene = speckle_scene(1'b0);
+    int segments[3] = '{16, 32, 48};
+    longint offsets[3];
+    longint start;
+
+    foreach (segments[index])
+      scene.set_content(0, segments[index], segments[index], SILENT);
+    scene.build(scene_random);
+
+    phase = "WEAK edges of three silent segments";
+    transmit_from_axi_edge(scene, 0, start);
+    wait_west_done();
+    wait_quiet();
+    foreach (segments[index]) begin
+      offsets[index] = pulse_result_edges[0][segments[index]] - start;
+      if (!pulse_weak[0][segments[index]])
+        fail($sformatf("stimulus: silent segment %0d of line 0 is not weak", segments[index]));
+    end
+
+    for (int idle = 0; idle < 2; idle++) begin
+      transmit_from_axi_edge(scene, idle, start);
+      foreach (segments[index]) begin
+        longint event_edge = start + offsets[index];
+        longint counted = counting_edge(event_edge);
+        phase = $sformatf("WEAK clear %0d clk_axi cycles off the counting edge of a weak result at edge %0d",
+                          index - 1, event_edge);
+        clear_and_read_at(4'b0010, counted + 2 * (index - 1), WEAK_ADDRESS, counted);
+        read_check(WEAK_ADDRESS);
+        if (pulse_result_edges[0][segments[index]] != event_edge || !pulse_weak[0][segments[index]])
+          fail($sformatf("stimulus: the weak result of segment %0d came at edge %0d, not %0d as in the first transmit",
+                         segments[index], pulse_result_edges[0][segments[index]], event_edge));
+      end
+      wait_west_done();
+      wait_quiet();
+    end
+  endtask
+
   task automatic run_counters();
     longint start;
+    longint counted;
     longint mark;
     prologue();
-    watchdog_limit = cycle + 75000;
+    watchdog_limit = cycle + 140000;
     east_always_ready = 1'b1;
 
     phase = "two events in one clk_axi cycle";
@@ -2190,28 +2406,50 @@ module wagtail_tb;
       read_check(FRAMING_ADDRESS);
     end
 
-    // Both events are counted at start + 2, and the clear lands one clk_axi cycle earlier, then, or later
-    phase = "a clear at the clk_axi edge that counts two events";
-    for (int shift = -1; shift <= 1; shift++) begin
-      longint write_start;
-      step_to_axi_edge();
-      start = cycle + 8;
-      write_start = start + 2 * shift;
-      if (write_start < start) begin
-        step_to(write_start);
-        axi_write_start(CLEAR_ADDRESS, 32'hC);
+    // Starts at an odd edge E and E + 1 are both counted at E + 3, and starts at an even edge E and E + 1
+    // at E + 2 and E + 4. The clear lands one clk_axi cycle before the later count, with it, or after
+    // it, and an ORPHANS read at that edge sees neither event of the count yet.
+    for (int odd = 1; odd >= 0; odd--)
+      for (int shift = -1; shift <= 1; shift++) begin
+        phase = $sformatf("a clear %0d clk_axi cycles off the edge that counts the second of two events, first on %0s edge",
+                          shift, odd ? "an odd" : "a clk_axi");
+        step_to_axi_edge();
+        start = cycle + 8 + odd;
+        counted = counting_edge(start + 1);
+        clear_and_read_at(4'b1100, counted + 2 * shift, ORPHANS_ADDRESS, counted, start, 2);
+        read_check(ORPHANS_ADDRESS);
+        read_check(FRAMING_ADDRESS);
       end
-      consecutive_starts(start, 2);
-      if (write_start >= start) begin
-        step_to(write_start);
-        axi_write_start(CLEAR_ADDRESS, 32'hC);
+
+    // A core reset that takes effect at or just after the events' edge, before they are counted
+    for (int odd = 0; odd < 2; odd++)
+      for (int offset = -1; offset <= 1; offset++) begin
+        longint low;
+        phase = $sformatf("rst_n at offset %0d from an orphan bf_start on %0s edge", offset, odd ? "an odd" : "a clk_axi");
+        step_to_axi_edge();
+        start = cycle + 8 + odd;
+        low = start + offset;
+        for (longint moment = cycle + 1; moment < start; moment++) begin
+          step_to(moment);
+          if (moment == low - 1)
+            pull_resets(1'b1, 1'b0);
+        end
+        consecutive_starts(start, 1);
+        if (low > start) begin
+          step_to(low - 1);
+          pull_resets(1'b1, 1'b0);
+        end
+        step_to(low + 8);
+        wait_west_done(200);
+        reset_checks++;
+        if (last_start_edge != start || core_window.low_edge != low)
+          fail($sformatf("test: bf_start at %0d and rst_n low from %0d, planned %0d and %0d",
+                         last_start_edge, core_window.low_edge, start, low));
+        read_check(ORPHANS_ADDRESS);
+        read_check(FRAMING_ADDRESS);
       end
-      axi_write_wait();
-      if (write_job.accept_edge != start + 2 + 2 * shift)
-        fail("test: the clear did not land where planned");
-      read_check(ORPHANS_ADDRESS);
-      read_check(FRAMING_ADDRESS);
-    end
+
+    weak_meets_clear();
 
     // 65,540 early starts in a row, read on the way and after both counters wrap
     phase = "counters wrap";
@@ -2295,11 +2533,9 @@ module wagtail_tb;
     trace = $test$plusargs("trace");
     scene_random = new(longint'(seed));
     drive_random = new(longint'(seed) + 1000);
-    model = new(9);
-    foreach (status_history[slot]) begin
-      status_history[slot] = 2'b00;
-      status_wild[slot] = 1'b1;
-    end
+    model = new();
+    foreach (status_after[slot])
+      status_after[slot] = 2'b00;
 
     case (test_name)
       "workload": run_workload();
@@ -2337,6 +2573,8 @@ module wagtail_tb;
              test_name, cycle, west_accepted, combined_count, samples_in_reset);
     $display("%s: checks: %0d east samples, %0d north results, %0d register reads, %0d AXI handshake, %0d output level, %0d flow, %0d reset",
              test_name, east_checks, north_checks, register_checks, handshake_checks, level_checks, flow_checks, reset_checks);
+    $display("%s: %0d drains watched, pauses up to %0d cycles, %0d combined pulses timed at full rate, combine latency up to %0d cycles",
+             test_name, drains_checked, drain_pause_most, timed_pulses, combine_latency_most);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");

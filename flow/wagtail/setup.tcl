@@ -3,7 +3,7 @@
 set design_top wagtail
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/wagtail"}]
 set reports_dir $build_dir/reports
-set thread_count 4
+set thread_count 8
 
 # Kit views
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -44,16 +44,26 @@ set tie_low {sg13g2_tielo L_LO}
 set min_buffer {sg13g2_buf_1 A X}
 
 # Floorplan
-# initialize_floorplan snaps the core to 30.24 to 1889.76 by 30.24 to 1247.40,
-# whose corner lies on both track pitches (63 x 0.48 and 72 x 0.42).
-set die_area {0 0 1920 1280}
-set core_area {30 30 1890 1250}
+# The outline follows the routed standard-cell area. The L = 7 placement on the
+# planned core held 849,506 um2 of cells (813,539 after scan swap and ties,
+# 35,967 of placement repair). The clock tree, hold buffers and repair after
+# the tree and routing add 15 to 20 % on this kit, of which we take 15 % over
+# the placed area, or 20 % over the floorplan's: 849,506 x 1.15 = 976,900.
+# Revise it from the measured routed area at RTL freeze.
+set routed_cell_area 977000
+set core_margin 30
+set die_aspect 1.5
 set macro_halo 4.8
 set north_gap 40
 set south_gap 80
 set register_channel 80
-set shrink_north 97
+# The shrunk revision gives up this share of the placeable area at the north edge.
+set shrink_share 0.125
 set utilization_limit 48
+
+# The interpolator and combiner are fenced into the band at this density.
+set band_units {combiner_out interpolator}
+set band_density 0.55
 
 # Tracks and layers
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
