@@ -40,17 +40,17 @@ Units
      - Rounding shift to 8 bits. Per line a live window of ``LAG_COUNT`` reduced first-pulse samples and a shadow window for the next segment. ``LAG_COUNT`` products, ``LAG_COUNT`` first-pulse squares and one second-pulse square per accepted sample. ``4 x (2 x LAG_COUNT + 1)`` accumulators in four-deep banks that rotate on accepted samples, and a snapshot per line at segment end.
      - 20-bit correlation and 19-bit energy accumulators, exact for 32 products of 127 x 127
    * - ``lag_estimator``
-     - Serves the four snapshots in turn, at most 20 cycles each: peak, weak test, quality division, parabolic fraction, clamp, centre history, north port.
+     - A two-stage pipelined peak tree, then the four snapshots in turn at 17 cycles each: weak test, quality division, parabolic fraction, clamp, north port. The centre history sits in the correlator and travels with each snapshot.
      - Sequential arithmetic on one shared multiplier
    * - ``align_buffer``
-     - ``u_align_second`` holds the second pulse in a circle of 512 samples. ``u_align_first`` holds the first-pulse delay copy. Per line a table of combined lags by segment.
+     - ``u_align_second`` holds the second pulse in a circle of 512 samples, a word for two depths of one line at address {line, pair mod 64}. ``u_align_first`` holds the first-pulse delay copy the same way. Per line a table of four combined lags by segment.
      - 128 depths per line in each buffer
    * - ``interpolator``
      - Direct-form 6-tap, 16-phase fractional delay, one line's window and phase per cycle, registers inside the multipliers and the adder tree, output saturated to 16 bits.
      - Six 16 x 16 multipliers, one output per cycle
    * - ``combiner_out``
-     - Issue rule, summer, east output buffer with credits.
-     - 
+     - Issue rule, the per-line tap windows, the summer and the east output buffer with credits. It contains the ``interpolator`` (``u_combiner_out/u_interpolator``).
+     - Two banks of four words per line for the tap windows, nine output credits
    * - ``axi_regs``
      - AXI4-Lite slave, the settings register, status and four counters on ``clk_axi``, fed by sticky event bits on ``clk``.
      - 
@@ -61,7 +61,9 @@ Units
 Correlation
 ~~~~~~~~~~~
 
-The correlation pairs second-pulse depth n with first-pulse depth n - k. For the sample at depth n of line l, the live window holds the reduced first-pulse samples at depths n - c - H to n - c + H (H = (``LAG_COUNT`` - 1) / 2, c the segment's centre), and after the products it shifts by one. The next first-pulse sample has to be in hand before the same line's next sample, which comes at least four accepted samples later. One word read per two samples of a line keeps the window moving.
+The correlation pairs second-pulse depth n with first-pulse depth n - k. For the sample at depth n of line l, the live window (``lag_window``, one per line) holds the reduced first-pulse samples at depths n - c - H to n - c + H (H = (``LAG_COUNT`` - 1) / 2, c the segment's centre), and after the products it shifts by one. The next first-pulse sample has to be in hand before the same line's next sample, which comes at least four accepted samples later, so each window keeps a two-entry read-ahead queue. We read one word per depth rather than one per two depths, which keeps the window logic simple and still leaves the macros idle most of the time.
+
+The windows of segments 0 and 1 are centred on zero and can be loaded before the second pulse starts, so they are loaded during the first pulse, once it has passed depth 64, with the first pulse's own shift. A second pulse can then follow its first pulse without a gap.
 
 We keep E1 at every lag, over the same 32 first-pulse samples as the correlation at that lag. The first plan took E1 over the whole search span, which flags perfectly matched segments as weak as soon as a bright reflector sits just outside the segment, and it could not be formed from two squares per sample either. With E1 per lag, C^2 <= E1 x E2 holds exactly, so the normalized peak never exceeds 1, and an exact inversion gives quality 255. The price is ``LAG_COUNT`` more accumulators per line.
 
@@ -95,7 +97,7 @@ A combined sample at depth d of line l needs its segment's lag, the delayed firs
 
 The start of a pulse is held until line 3's segment 0 lag is known. That lag is ready about 127 + 80 = 207 cycles after the pulse's first sample, and with the tap window loads the first combined sample leaves about 230 cycles after the first second-pulse sample. Every later segment's lag arrives 128 cycles later than the previous row's, exactly as fast as the output consumes a row, so once started the pulse leaves without gaps. After the last second-pulse sample the rest drains at one sample per cycle.
 
-The longest time from a second-pulse sample to the last output that can use it is then about 230 + 4 x 14 = 286 cycles, inside the 320-cycle requirement. The second-pulse buffer holds about 290 samples at that point, which leaves about 220 of its 512 for east backpressure before ``bf_ready`` falls. The input can lead the output by at most 128 depths per line, about five segments, so the lag table keeps 8 entries per line.
+The longest time from a second-pulse sample to the last output that can use it is then about 230 + 4 x 14 = 286 cycles, inside the 320-cycle requirement. The second-pulse buffer holds about 290 samples at that point, which leaves about 220 of its 512 for east backpressure before ``bf_ready`` falls. ``second_sample_ready`` only lets a second-pulse pair in while it lies below 16 x r + 57, where r is line 3's issue segment, so a buffer word is never overwritten while it may still be read, and the input leads the output by at most three segments. The lag table therefore keeps four entries per line. The start floor of 221 cycles after the pulse's first sample keeps later rows free of gaps for any lag that arrives within 85 cycles of its segment's end.
 
 A short second pulse is drained by the same rule: the samples that never came read as zero, only complete segment rows are sent east, and the block is idle again long before the next second pulse, which needs a complete first pulse first.
 
@@ -104,7 +106,9 @@ Interpolation
 
 The interpolator is the direct form of "VHDL Coding, Exercise 4: FIR Filter", Architecture (2), with the cutset pipelining of Architecture (5) and registers inside each multiplier. The transposed form would be shorter, but its adder chain holds partial sums of earlier outputs, and here the window and the phase change from one cycle to the next (one line per cycle, a new phase at every segment boundary). Each cycle takes one line's six taps and phase, and the result leaves a fixed number of cycles later.
 
-Each line keeps a sliding window of second-pulse samples read from ``u_align_second``, one word per two outputs of that line, and a shadow window for the next segment's start, loaded once that segment's lag is known. That is about 0.6 reads per cycle on port B.
+Each line keeps two banks of four words of second-pulse samples read from ``u_align_second``, used as a circle. One bank serves the current segment, and the other is filled for the next segment once its lag is known. A segment takes 19 word reads per line, about 0.6 reads per cycle on port B in all. Words outside depths 0 to 2047, or beyond what a short pulse delivered, are filled with zeros without a read.
+
+The coefficients are looked up as the taps enter, at the width each tap needs over all phases (11, 13, 16, 16, 13 and 11 bits). Each product is split at bit 8 of its coefficient and registered, the pairs are summed, and rounding and saturation finish the result four cycles after entry.
 
 Memories
 --------
@@ -198,7 +202,7 @@ Port budgets count from the mean clock arrival at the registers, and the require
 Size
 ----
 
-``LAG_COUNT`` is odd, 7 to 13, and sets the size of the correlator (products, accumulators, windows and snapshots all grow with it). We count cells at the first synthesis, buffers and ties aside, and then set ``LAG_COUNT`` to come nearest 32,000 cells. The trial syntheses are recorded in runs/.
+``LAG_COUNT`` is odd, 7 to 13, and sets the size of the correlator (products, accumulators, windows and snapshots all grow with it). We count cells at the first synthesis, buffers and ties aside, and then set ``LAG_COUNT`` to come nearest 32,000 cells. The first synthesis gave 48,578 cells at 9 lags and 45,215 at 7, so ``LAG_COUNT`` is 7 (runs/). Each lag costs about 1,000 cells, so no setting reaches the plan's 32,000. By unit synthesis the correlator is about 10,900 cells at 7 lags, the estimator about 7,200 (a fixed cost), ``combiner_out`` about 8,400 without the interpolator, the interpolator about 9,700 and ``align_buffer`` about 2,500. The tap windows (about 5,000 cells) and the per-lag E1 (about a third of the correlator) are the main growth over the plan's estimate.
 
 Floorplan
 ---------

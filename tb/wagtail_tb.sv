@@ -868,7 +868,8 @@ module wagtail_tb;
   // ---------------------------------------------------------------------------
   // AXI slave, checked at clk_axi edges
 
-  // STATUS may show bit 0 as it was after any of the last three edges, and bit 1 after any of the last five
+  // STATUS may trail the model by two clk cycles in bit 0 and four in bit 1, so a read at edge X can
+  // show bit 0 as it was after edge X - 1, X - 2 or X - 3, and bit 1 as after any edge from X - 5 on
   function automatic void status_choices();
     for (int active_back = 1; active_back <= 5; active_back++)
       for (int stored_back = 1; stored_back <= 3; stored_back++)
@@ -2208,8 +2209,8 @@ module wagtail_tb;
 
     // Line 0: strong +H in segment 10 and -1 from segment 12, then a centre change at every segment.
     // Segment 12 is centred on +H, so -1 lies just below its window and the best value is at lag 0,
-    // the window's lower end. Segment 14 is then centred on 0 and finds -1. The peak follows H rather
-    // than the specification's +4 for nine lags, so the case holds for every LAG_COUNT (+3 for seven).
+    // the window's lower end. Segment 14 is then centred on 0 and finds -1. The peak is +H rather than
+    // a fixed +4, so the case holds for every LAG_COUNT (+3 with seven lags, +4 with nine).
     lag_ramp(scene, 0, 0, 8, 0, 16 * half_span);
     lag_ramp(scene, 0, 9, 11, 16 * half_span, 16 * half_span);
     lag_ramp(scene, 0, 12, 19, -16, -16);
