@@ -259,6 +259,7 @@ module wagtail_tb;
   int east_ready_permille = 1000;
   bit east_hold_low = 1'b0;
   bit east_always_ready = 1'b0;
+  bit east_after_valid = 1'b0;
 
   typedef struct {
     bit active;
@@ -720,11 +721,12 @@ module wagtail_tb;
   endfunction
 
   // East pace, before this edge's sample is taken. While the second pulse arrives at full rate the
-  // east edge sends a sample every cycle. After its last sample only the last row's lags may hold the
-  // drain, so it can pause only before sample 8067 (line 3, the last row's first depth), and at full
-  // rate only within the last row. Every sample meets the combine latency, so with hf_ready high since
-  // the bf_start none can be left 320 cycles after the last second-pulse sample. A backlog that
-  // hf_ready left behind takes its own time, so that deadline is not applied to it.
+  // east edge offers a sample every cycle, also after hf_ready has held it off. After its last sample
+  // only the last row's lags may hold the drain, so it can pause only before sample 8067 (line 3, the
+  // last row's first depth), and at full rate only within the last row. Every sample meets the combine
+  // latency, so with hf_ready high since the bf_start none can be left 320 cycles after the last
+  // second-pulse sample. A backlog that hf_ready left behind takes its own time, so that deadline is
+  // not applied to it.
   localparam int LAST_ROW = PULSE_SAMPLES - ROW_SAMPLES;
   localparam int LAST_LAG_USE = LAST_ROW + LINES - 1;
   localparam int COMBINE_LIMIT = 320;
@@ -736,8 +738,7 @@ module wagtail_tb;
     if (record == null)
       return;
 
-    if (record == west_record && record.sent > 0 && record.full_rate && record.last_west_edge == cycle - 1 &&
-        ready_low_count == record.ready_low_before_start) begin
+    if (record == west_record && record.sent > 0 && record.full_rate && record.last_west_edge == cycle - 1) begin
       flow_checks++;
       if (!hf_valid)
         fail($sformatf("east edge idle after %0d samples while the second pulse arrives at full rate", record.sent));
@@ -1078,7 +1079,11 @@ module wagtail_tb;
       axi_reset_hold--;
     end else
       rst_axi_n = 1'b1;
-    hf_ready = !east_hold_low && (east_ready_permille >= 1000 || drive_random.chance(east_ready_permille));
+    // A sink may wait for hf_valid before it raises hf_ready
+    if (east_after_valid)
+      hf_ready = hf_valid && drive_random.chance(east_ready_permille);
+    else
+      hf_ready = !east_hold_low && (east_ready_permille >= 1000 || drive_random.chance(east_ready_permille));
     drive_west();
     if (last_edge_axi || !rst_axi_n)
       drive_axi();
@@ -2006,7 +2011,7 @@ module wagtail_tb;
     longint release_edge;
 
     prologue();
-    watchdog_limit = cycle + 60000;
+    watchdog_limit = cycle + 100000;
     write_settings(1'b1, 12, 100);
     first_scene = speckle_scene();
     second_scene = speckle_scene();
@@ -2066,6 +2071,18 @@ module wagtail_tb;
     push_strays(20);
     wait_west_done();
     read_check(STATUS_ADDRESS);
+
+    phase = "hf_ready raised only in cycles that offer a sample";
+    east_after_valid = 1'b1;
+    east_ready_permille = 700;
+    first_scene = speckle_scene();
+    push_pulse(first_scene, 1'b0);
+    push_pulse(first_scene, 1'b1);
+    push_pulse(second_scene, 1'b0, 20);
+    wait_west_done();
+    wait_quiet();
+    east_after_valid = 1'b0;
+    east_ready_permille = 1000;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2074,7 +2091,7 @@ module wagtail_tb;
   task automatic run_bubbles();
     echo_scene scene;
     prologue();
-    watchdog_limit = cycle + 50000;
+    watchdog_limit = cycle + 80000;
     east_always_ready = 1'b1;
     phase = "random input bubbles";
     write_settings(1'b1, 14, 70);
@@ -2088,6 +2105,20 @@ module wagtail_tb;
       while (idle < 60 && !drive_random.chance(800))
         idle++;
       push_beat(16'(scene.second[position]), 1'b0, 1'b0, idle);
+    end
+    wait_west_done();
+    wait_quiet();
+
+    // The other lines' results of the row are done during the gap, so this line's lag and the centre of
+    // its segment s + 2 come as early as they can
+    phase = "a long gap before the last sample of one line in each segment";
+    scene = speckle_scene();
+    push_pulse(scene, 1'b0);
+    for (int position = 0; position < PULSE_SAMPLES; position++) begin
+      int depth = position / LINES;
+      int segment = depth / SEGMENT_DEPTHS;
+      bit last = depth % SEGMENT_DEPTHS == SEGMENT_DEPTHS - 1 && position % LINES == segment % LINES;
+      push_beat(16'(scene.second[position]), position == 0, 1'b1, last ? 60 : 0);
     end
     wait_west_done();
     wait_quiet();
@@ -2198,11 +2229,12 @@ module wagtail_tb;
 
   task automatic run_lags();
     echo_scene scene = new();
+    int thresholds[3] = '{128, 96, 160};
     int half_span;
     int centre;
     prologue();
     half_span = (lag_count - 1) / 2;
-    watchdog_limit = cycle + 45000;
+    watchdog_limit = cycle + 110000;
     east_always_ready = 1'b1;
     track_lags = 1'b1;
     write_settings(1'b1, 6, 102);
@@ -2276,6 +2308,46 @@ module wagtail_tb;
              pulse_lags[0][10], pulse_lags[0][12], pulse_lags[0][14], lag_count);
     if (centre != half_span || pulse_lags[0][12] != 0 || pulse_lags[0][14] < -24 || pulse_lags[0][14] > -8)
       fail("stimulus: line 0 does not peak at +H in segment 10, at the window's end in 12 and at -1 in 14");
+
+    foreach (thresholds[index])
+      threshold_transmit(thresholds[index]);
+  endtask
+
+  // Segments at threshold T, with shift 0 so that small samples reduce to themselves. With B a multiple
+  // of T's odd part, E2 = (256 B / T)^2 gives 65536 C^2 = T^2 E1 E2 exactly, which is strong, and
+  // one unit more or less of E2 moves the segment just below or above the threshold.
+  task automatic threshold_transmit(int threshold);
+    echo_scene scene = new();
+    int odd_part = threshold;
+    int strong_expected = 0;
+    int strong_seen = 0;
+    while (odd_part % 2 == 0)
+      odd_part /= 2;
+    phase = $sformatf("segments at threshold %0d", threshold);
+    write_settings(1'b1, 0, threshold);
+    for (int line = 0; line < LINES; line++)
+      scene.set_content(line, 0, SEGMENTS - 1, SILENT);
+    scene.build(scene_random);
+    for (int line = 0; line < LINES; line++)
+      for (int segment = 0; segment < SEGMENTS; segment++) begin
+        int second_amplitude = odd_part * (1 + (segment + 2 * line) % 5);
+        int root = 256 * second_amplitude / threshold;
+        int offset = (segment + line) % 3 - 1;
+        scene.set_threshold_echo(line, segment, 20 + 3 * segment / 2 + line, second_amplitude, root * root + offset);
+        if (offset <= 0)
+          strong_expected++;
+      end
+    push_pulse(scene, 1'b0);
+    push_pulse(scene, 1'b1);
+    wait_west_done();
+    wait_quiet();
+    for (int line = 0; line < LINES; line++)
+      for (int segment = 0; segment < SEGMENTS; segment++)
+        if (!pulse_weak[line][segment])
+          strong_seen++;
+    flow_checks++;
+    if (strong_seen != strong_expected)
+      fail($sformatf("stimulus: %0d segments strong at threshold %0d, planned %0d", strong_seen, threshold, strong_expected));
   endtask
 
   // ---------------------------------------------------------------------------
