@@ -22,12 +22,13 @@ ifeq ($(strip $(KIT_VIEWS)),)
 $(error flow/lib/views.tcl found no kit views; are FLOW_HOME and PDK_ROOT set?)
 endif
 
-COMMON := flow/wagtail/setup.tcl flow/lib/common.tcl $(KIT_VIEWS)
+COMMON := flow/wagtail/setup.tcl flow/lib/common.tcl flow/lib/units.tcl $(KIT_VIEWS)
 SYNTH_INPUTS := $(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl flow/wagtail/setup.tcl $(KIT_VIEWS)
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl flow/wagtail/floorplan.tcl constraints/func.sdc $(COMMON)
-PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/lib/place.tcl constraints/func.sdc $(COMMON)
+PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/lib/place.tcl flow/wagtail/channels.tcl constraints/func.sdc $(COMMON)
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-fails check-flow-fails FORCE
+.PHONY: all synth floorplan place trial-route picture check-floorplan check-floorplan-fails check-flow-fails FORCE
+.PHONY: ci ci-function ci-selftest ci-early check-verdict-fails
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -70,17 +71,34 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
 
 # Floorplan and scan check on the placed design
 check-floorplan: $(BUILD_DIR)/3_place.odb
-	$(OPENROAD) -no_init -exit flow/check_floorplan.tcl
+	@mkdir -p $(LOG_DIR)
+	@$(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1 || \
+	  { grep -E '^(FAIL|OPEN|CHECK)|rror' $(LOG_DIR)/check_floorplan.log | cut -c 1-240; exit 1; }
+	@grep -E '^(FAIL|OPEN|CHECK)' $(LOG_DIR)/check_floorplan.log | cut -c 1-240
 
-# The same check on a copy with one macro turned to R180 must fail on that macro.
+# The check must fail on a broken copy (a macro turned to R180, a capture
+# register out of its channel and band cells out of the band) while the
+# listed scan miss stays open, and on the good database it must fail without
+# the pending list, with a stale row, with a row that gives no reason and
+# with a pending list that cannot be read.
 check-floorplan-fails: $(BUILD_DIR)/3_place.odb
 	@mkdir -p $(BUILD_DIR)/broken $(LOG_DIR)
-	$(OPENROAD) -no_init -exit tests/cases/turn_macro.tcl > $(LOG_DIR)/turn_macro.log 2>&1
+	$(OPENROAD) -no_init -exit tests/cases/break_floorplan.tcl > $(LOG_DIR)/break_floorplan.log 2>&1
 	@if CHECK_DB=$(BUILD_DIR)/broken/3_place.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_broken.log 2>&1; then \
-	  echo "check_floorplan passed a macro turned to R180"; exit 1; fi
-	@grep -q '^FAIL orientation .*u_store_l0_even.* R180' $(LOG_DIR)/check_floorplan_broken.log || \
-	  { echo "check_floorplan failed, but not on the turned macro"; tail -n 20 $(LOG_DIR)/check_floorplan_broken.log; exit 1; }
-	@echo "check_floorplan fails on the turned macro, as it must"
+	  echo "check_floorplan passed the broken copy"; exit 1; fi
+	@for wanted in '^FAIL orientation .*u_store_l0_even.* R180' '^FAIL channels/registers .*captured' '^FAIL band/fence' '^OPEN scan/chains'; do \
+	  grep -q "$$wanted" $(LOG_DIR)/check_floorplan_broken.log || \
+	    { echo "check_floorplan on the broken copy printed no $$wanted"; tail -n 20 $(LOG_DIR)/check_floorplan_broken.log; exit 1; }; \
+	done
+	@echo "check_floorplan fails on the turned macro, the capture register and the band cells, as it must"
+	@for case in /dev/null:'^FAIL scan/chains' tests/cases/pending_stale.txt:'^FAIL pending floorplan_utilization' \
+	    tests/cases/pending_no_reason.txt:'^FAIL pending .* has no reason' tests/cases:'^FAIL pending cannot read'; do \
+	  pending=$${case%%:*}; wanted=$${case#*:}; log=$(LOG_DIR)/check_floorplan_pending_$$(basename $$pending).log; \
+	  if PENDING_FILE=$$pending $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "check_floorplan passed with the pending list $$pending"; exit 1; fi; \
+	  grep -q "$$wanted" $$log || { echo "check_floorplan failed with $$pending, but not on $$wanted"; tail -n 20 $$log; exit 1; }; \
+	  echo "check_floorplan fails with the pending list $$pending, as it must"; \
+	done
 
 # The flow's own checks must stop it on an unconstrained output, an unmatched
 # constraint, overlapping cells, a misplaced macro and a macro cut off from
@@ -90,5 +108,58 @@ check-flow-fails: $(BUILD_DIR)/3_place.odb
 	@$(OPENROAD) -no_init -exit tests/cases/flow_fails.tcl > $(LOG_DIR)/flow_fails.log 2>&1 || \
 	  { grep -E '^(PASS|FAIL|ERROR|FLOW CHECKS)' $(LOG_DIR)/flow_fails.log; exit 1; }
 	@grep -E '^(PASS|FAIL|ERROR|FLOW CHECKS)' $(LOG_DIR)/flow_fails.log | cut -c 1-160
+
+# Trial global route of the placed design, and pictures of both
+trial-route: $(BUILD_DIR)/3_trial_route.odb
+
+$(BUILD_DIR)/3_trial_route.odb: $(BUILD_DIR)/3_place.odb flow/lib/trial_route.tcl $(COMMON)
+	$(call run,3_trial_route,$(OPENROAD) -no_init -exit flow/lib/trial_route.tcl)
+
+picture: $(BUILD_DIR)/3_place.odb
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	python3 flow/picture.py $(BUILD_DIR)/reports/picture.tsv $(BUILD_DIR)/reports/place.png
+	@if [ -f $(BUILD_DIR)/reports/trial_route_congestion.rpt ]; then \
+	  PICTURE_DB=$(BUILD_DIR)/3_trial_route.odb PICTURE_TABLE=$(BUILD_DIR)/reports/picture_route.tsv \
+	    PICTURE_CONGESTION=$(BUILD_DIR)/reports/trial_route_congestion.rpt $(OPENROAD) -no_init -exit flow/picture.tcl >> $(LOG_DIR)/picture.log 2>&1; \
+	  python3 flow/picture.py $(BUILD_DIR)/reports/picture_route.tsv $(BUILD_DIR)/reports/trial_route.png; fi
+
+# Continuous integration, each step in turn
+CI_DIR ?= build/ci
+SIGNOFF ?= signoff
+MODEL_FILES := rtl/interpolator_coefficients_pkg.sv model/wagtail_model_pkg.sv model/wagtail_model_selftest.sv
+
+ci:
+	@start=$$(date +%s); \
+	for step in ci-function ci-selftest place ci-early check-floorplan check-floorplan-fails check-flow-fails check-verdict-fails; do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step; \
+	done; \
+	echo "make ci passed in $$(( $$(date +%s) - start )) s"
+
+ci-function:
+	@mkdir -p $(CI_DIR)
+	@$(SIGNOFF) run signoff/wagtail.toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j 8 > $(CI_DIR)/function.txt 2>&1 || \
+	  { tail -n 30 $(CI_DIR)/function.txt; exit 1; }
+	@flow/verdict.sh signoff $(CI_DIR)/function.txt PARTIAL OPEN PASS || { tail -n 30 $(CI_DIR)/function.txt; exit 1; }
+
+ci-selftest:
+	@mkdir -p $(CI_DIR)
+	@verilator --binary -j 8 --top-module wagtail_model_selftest --Mdir $(CI_DIR)/selftest $(MODEL_FILES) > $(CI_DIR)/selftest_build.txt 2>&1 || \
+	  { tail -n 30 $(CI_DIR)/selftest_build.txt; exit 1; }
+	@$(CI_DIR)/selftest/Vwagtail_model_selftest > $(CI_DIR)/selftest.txt 2>&1 || { tail -n 30 $(CI_DIR)/selftest.txt; exit 1; }
+	@flow/verdict.sh selftest $(CI_DIR)/selftest.txt
+
+ci-early: $(BUILD_DIR)/3_place.odb
+	@mkdir -p $(CI_DIR)
+	@$(SIGNOFF) run signoff/wagtail.toml --early $(BUILD_DIR)/3_place.odb --out $(CI_DIR)/early > $(CI_DIR)/early.txt 2>&1 || \
+	  { tail -n 30 $(CI_DIR)/early.txt; exit 1; }
+	@flow/verdict.sh signoff $(CI_DIR)/early.txt PARTIAL || { tail -n 30 $(CI_DIR)/early.txt; exit 1; }
+
+# The verdict reader must fail a self-test with a miss or without its tally, and a failed signoff run.
+check-verdict-fails:
+	@for case in selftest:tests/cases/selftest_failed.txt selftest:tests/cases/selftest_cut.txt signoff:tests/cases/signoff_failed.txt; do \
+	  if flow/verdict.sh $${case%%:*} $${case#*:} PARTIAL OPEN PASS > /dev/null; then echo "verdict.sh passed $${case#*:}"; exit 1; fi; \
+	  echo "verdict.sh fails $${case#*:}, as it must"; \
+	done
 
 FORCE:

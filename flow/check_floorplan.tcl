@@ -9,13 +9,17 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set failures 0
+# signoff accepts one list of open items, in tb/pending or signoff/pending.
+if {[info exists ::env(PENDING_FILE)]} {
+  set pending_files [list $::env(PENDING_FILE)]
+} else {
+  set pending_files [lmap name {tb/pending signoff/pending} { if {![file exists $name]} continue; set name }]
+}
+set pending_file [lindex $pending_files 0]
+set items {}
 
 proc item {passed name detail} {
-  if {!$passed} {
-    incr ::failures
-  }
-  puts "[expr {$passed ? "PASS" : "FAIL"}] $name $detail"
+  lappend ::items [list $passed $name $detail]
 }
 
 proc um {value} {
@@ -271,7 +275,7 @@ set utilization [expr {100.0 * $cell_area / $free_area}]
 item [expr {$utilization <= $utilization_limit}] utilization "[format %.1f $utilization] % of [format %.0f $free_area] um2, at most $utilization_limit %"
 
 # Pins
-set ceiling [expr {$core_top - $sp_height - $shrink_north - $register_channel}]
+set ceiling [expr {$core_top - $sp_height - [shrink_depth] - $register_channel}]
 set north_order {}
 set misplaced {}
 foreach term [$block getBTerms] {
@@ -330,6 +334,73 @@ if {![llength $misplaced]} {
   item 1 pins "every signal pin on its edge and in its window"
 }
 
+# Register channels
+# Every register that takes an SRAM's read data, or drives its address, data
+# or enables, directly or through buffers, has its centre in the 80 um
+# channel under that macro's pin edge.
+# A register that serves both macros of a line may sit under either of them.
+set channels [dict create]
+foreach {name inst} $macros {
+  if {[[$inst getMaster] getName] ne $sp_macro} {
+    continue
+  }
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  if {[$inst getOrient] eq "R0"} {
+    set channel [list $x0 [expr {$y0 - $register_channel}] $x1 $y0]
+  } else {
+    set channel [list $x0 $y1 $x1 [expr {$y1 + $register_channel}]]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach register [pin_registers $iterm] {
+      dict set channels [$register getName] $name $channel
+    }
+  }
+}
+set in_channel 0
+set astray {}
+dict for {register served} $channels {
+  set boxes [dict values $served]
+  set c0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+  set c1 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+  set c2 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+  set c3 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+  lassign [box_um [[$block findInst $register] getBBox]] r0 r1 r2 r3
+  set x [expr {($r0 + $r2) / 2}]
+  set y [expr {($r1 + $r3) / 2}]
+  if {$c3 - $c1 <= $register_channel + 0.01 && $x >= $c0 && $x <= $c2 && $y >= $c1 && $y <= $c3} {
+    incr in_channel
+  } else {
+    lappend astray "$register at [format "%.1f %.1f" $r0 $r1]"
+  }
+}
+item [expr {$in_channel > 0 && ![llength $astray]}] channels/registers "$in_channel registers at the SRAM pins in their channels, [llength $astray] outside [lrange $astray 0 3]"
+
+# Band fence
+# The interpolator's and combiner's cells stay in the box that the floorplan
+# fenced them into for global placement.
+set fence [odb::dbStringProperty_find $block fence_band]
+if {$fence eq "NULL"} {
+  item 0 band/fence "the database has no fence_band box"
+} else {
+  lassign [$fence getValue] f0 f1 f2 f3
+  set members [unit_members $band_units]
+  set inside 0
+  set outside {}
+  foreach inst $members {
+    lassign [box_um [$inst getBBox]] b0 b1 b2 b3
+    if {$b0 >= $f0 - $snap && $b2 <= $f2 + $snap && $b1 >= $f1 - $snap && $b3 <= $f3 + $snap} {
+      incr inside
+    } else {
+      lappend outside [$inst getName]
+    }
+  }
+  set share [expr {[llength $members] ? 100.0 * $inside / [llength $members] : 0.0}]
+  item [expr {[llength $members] > 0 && $share >= 99.0}] band/fence "[format %.2f $share] % of [llength $members] cells of $band_units inside [format "%.1f %.1f %.1f %.1f" $f0 $f1 $f2 $f3], outside [lrange $outside 0 3]"
+}
+
 # Scan
 set flops 0
 set plain {}
@@ -354,5 +425,61 @@ foreach inst [$block getInsts] {
 item [expr {![llength $plain]}] scan/flops "[llength $plain] of $flops flip-flops are not scan flops [lrange $plain 0 3]"
 item [expr {$open == 0}] scan/chains [expr {$open ? "not stitched: $open scan inputs and enables of $flops flops have no net" : "every scan flop is on a chain"}]
 
-puts "CHECK FLOORPLAN [expr {$failures ? "FAIL ($failures)" : "PASS"}] $db_file"
+# Open items
+# The project's own rows of the pending list have keys without a colon. A
+# row floorplan_NAME stands for the item NAME with / read as _, so that
+# floorplan_scan_chains covers scan/chains. A listed miss prints as OPEN, and
+# a row whose item passes is stale and fails.
+set listed [dict create]
+set failures 0
+if {[llength $pending_files] > 1} {
+  puts "FAIL pending there are two lists of open items, [join $pending_files { and }]"
+  incr failures
+}
+if {$pending_file ne "" && [file exists $pending_file]} {
+  if {[catch {set handle [open $pending_file]; set text [read $handle]; close $handle} message]} {
+    puts "FAIL pending cannot read $pending_file: $message"
+    incr failures
+  } else {
+    set number 0
+    foreach line [split $text \n] {
+      incr number
+      if {[string trim $line] eq "" || [regexp {^\s*#} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+(\S.*)$} [string trim $line] -> key reason]} {
+        puts "FAIL pending $pending_file line $number has no reason: $line"
+        incr failures
+        continue
+      }
+      if {[string first : $key] < 0 && [string match floorplan_* $key]} {
+        dict set listed $key $reason
+      }
+    }
+  }
+}
+
+set missed [dict create]
+foreach entry $items {
+  lassign $entry passed name detail
+  set key floorplan_[string map {/ _} $name]
+  if {$passed} {
+    puts "PASS $name $detail"
+  } elseif {[dict exists $listed $key]} {
+    puts "OPEN $name $detail ($pending_file: [dict get $listed $key])"
+    dict set missed $key 1
+  } else {
+    puts "FAIL $name $detail"
+    incr failures
+  }
+}
+dict for {key reason} $listed {
+  if {![dict exists $missed $key]} {
+    puts "FAIL pending $key is listed in $pending_file, but nothing under it fails"
+    incr failures
+  }
+}
+
+set open [dict size $missed]
+puts "CHECK FLOORPLAN [expr {$failures ? "FAIL ($failures)" : "PASS"}][expr {$open ? ", $open open" : ""}] $db_file"
 exit [expr {$failures ? 1 : 0}]

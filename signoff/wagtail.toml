@@ -41,6 +41,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the floorplan stage swaps in scan flops and the chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread"
 
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "interface.rst, Registers: every access gets an OKAY response"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_rdata[27]", "axi_rdata[29]", "axi_rdata[31]"]
+reason = "interface.rst, Registers: no register has these bits set, since only ID reaches above bit 23 and its 0x5750 has them at 0"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "the RTL ties scan_out low until the scan stage stitches the chains; this entry goes when it lands"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "interface.rst, Registers: bits 1:0 of an address are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "interface.rst, Registers: the only writable bits are SETTINGS 0, 11:8 and 23:16 and COUNTER_CLEAR 3:0, so these data bits and the top byte's strobe select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "scan_in drives nothing until the scan stage stitches the chains; this entry goes when it lands"
+
 # Resets
 [[crossing]]
 scheme = "reset"

@@ -1,6 +1,7 @@
 # Session set-up, checks and reports shared by the openroad stages
 
 source flow/wagtail/setup.tcl
+source flow/lib/units.tcl
 set_thread_count $thread_count
 file mkdir $reports_dir
 
@@ -142,6 +143,17 @@ proc block_instances {} {
   return $found
 }
 
+proc macro_box {pattern} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [block_instances] {
+    if {[string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+    }
+  }
+  fail "no macro matches $pattern"
+}
+
 proc check_macros {} {
   set problems [macro_problems]
   if {[llength $problems]} {
@@ -178,6 +190,19 @@ proc macro_problems {} {
     }
   }
   return $problems
+}
+
+# The shrunk revision moves the north edge down by this much.
+proc shrink_depth {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set free [expr {double([$core dx]) * [$core dy]}]
+  foreach inst [block_instances] {
+    set master [$inst getMaster]
+    set free [expr {$free - double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {$free * $::shrink_share / [$core dx] / $dbu}]
 }
 
 # Supplies
@@ -221,6 +246,27 @@ proc report_stage {stage} {
   close $handle
   report_cell_usage -file $::reports_dir/${stage}_cell_usage.txt
   puts [string trim [exec cat $file]]
+}
+
+# The router's congestion table, from the log of global_route -verbose
+proc report_overflow {stage log} {
+  set table {}
+  set total ""
+  foreach line [split $log \n] {
+    if {[regexp {^(Metal\d|TopMetal\d|Total)\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*\d+\s*$} $line -> layer]} {
+      set table [lrange [lappend table $line] end-7 end]
+      if {$layer eq "Total"} {
+        set total $line
+      }
+    }
+  }
+  if {![regexp {^Total\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $total -> resource demand usage horizontal vertical overflow]} {
+    fail "global_route printed no congestion total"
+  }
+  set handle [open $::reports_dir/${stage}_overflow.txt w]
+  puts $handle [join $table \n]
+  close $handle
+  puts "overflow: total $overflow, worst gcell $horizontal horizontal and $vertical vertical, usage $usage %"
 }
 
 proc report_timing {stage} {

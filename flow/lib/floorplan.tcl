@@ -22,6 +22,7 @@ foreach tie [list $tie_low $tie_high] {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 5 $library/$cell/$port
 }
+adopt_cells
 
 # Checks
 check_macros

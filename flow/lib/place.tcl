@@ -1,6 +1,7 @@
 # Placement stage: global placement, repair and legalization
 
 source flow/lib/common.tcl
+source flow/wagtail/channels.tcl
 read_views
 read_db $build_dir/2_floorplan.odb
 read_constraints
@@ -18,11 +19,17 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 
+adopt_cells
+
 # Global placement
 set lower_bound [gpl::get_global_placement_uniform_density]
 set density [expr {$lower_bound + (1.0 - $lower_bound) * $place_density_addon}]
 puts [format "placement density %.3f over a lower bound of %.3f" $density $lower_bound]
-global_placement -density $density -routability_driven -timing_driven
+# The routability mode reads the router's layer adjustments and inflates the
+# fenced band by a third though global routing overflows nowhere, so it is off.
+global_placement -density $density -timing_driven
+dissolve_fences
+pull_into_channels
 estimate_parasitics -placement
 
 # Repair

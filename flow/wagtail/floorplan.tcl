@@ -1,20 +1,40 @@
 # Wagtail floorplan: SRAM strips on the north and south edges, align buffers on the east side
 
-# Die and core
-initialize_floorplan -die_area $die_area -core_area $core_area -site $site_name
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_left [expr {[$core xMin] / double($dbu)}]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
-set core_right [expr {[$core xMax] / double($dbu)}]
-set core_top [expr {[$core yMax] / double($dbu)}]
-
 # Lookups
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+proc site_size {name} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} {
+      return [list [expr {[$site getWidth] / double($dbu)}] [expr {[$site getHeight] / double($dbu)}]]
+    }
+  }
+  fail "no site $name"
+}
+
+proc to_dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc lcm {a b} {
+  set x $a
+  set y $b
+  while {$y} {
+    lassign [list $y [expr {$x % $y}]] x y
+  }
+  return [expr {$a / $x * $b}]
+}
+
+proc snap_row {y rounding} {
+  set rows [expr {($y - $::core_bottom) / $::row_height}]
+  set rows [expr {$rounding eq "ceil" ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
+  return [expr {round(($::core_bottom + $rows * $::row_height) * 1000) / 1000.0}]
 }
 
 proc instances_of {master_name} {
@@ -27,16 +47,42 @@ proc instances_of {master_name} {
   return $found
 }
 
-proc macro_box {pattern} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach inst [block_instances] {
-    if {[string match $pattern [$inst getName]]} {
-      set box [$inst getBBox]
-      return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
-    }
-  }
-  fail "no macro matches $pattern"
+# Outline
+# The core holds the macros and the routed cells at the utilization limit, and
+# the die around it is 3:2. Core width W and height H then solve
+# W x H = A / limit + macros and W + 2 margin = aspect x (H + 2 margin).
+# The margin, W and H are whole multiples of the site and track grids, so
+# that every core corner lies on both track pitches.
+set macro_area 0.0
+foreach inst [block_instances] {
+  set macro_area [expr {$macro_area + [::tcl::mathop::* {*}[master_size [[$inst getMaster] getName]]]}]
 }
+set core_total [expr {$routed_cell_area * 100.0 / $utilization_limit + $macro_area}]
+set linear [expr {2 * $core_margin * ($die_aspect - 1)}]
+set core_height [expr {(sqrt($linear * $linear + 4 * $die_aspect * $core_total) - $linear) / (2 * $die_aspect)}]
+set core_width [expr {$core_total / $core_height}]
+
+lassign [site_size $site_name] site_width row_height
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set step_x [lcm [to_dbu $site_width] [to_dbu $track_pitch_x]]
+set step_y [lcm [to_dbu $row_height] [to_dbu $track_pitch_y]]
+set corner_step [lcm $step_x $step_y]
+set margin [expr {int(ceil($core_margin * $dbu / double($corner_step))) * $corner_step}]
+set width [expr {int(ceil($core_width * $dbu / double($step_x))) * $step_x}]
+set height [expr {int(ceil($core_height * $dbu / double($step_y))) * $step_y}]
+set die_area [lmap value [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] { expr {$value / double($dbu)} }]
+set core_area [lmap value [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]] { expr {$value / double($dbu)} }]
+puts [format "outline: core %.2f x %.2f um for %.0f um2 of routed cells, die %.2f x %.2f um" \
+  [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] $routed_cell_area [lindex $die_area 2] [lindex $die_area 3]]
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site_name
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
 
 # Tracks
 # The platform's tracks on Metal1 to Metal5 miss the cells' pin grid, so these pitches replace them.
@@ -53,6 +99,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # strip. Gaps are whole tracks wide, so that place_macro's snap to the track
 # grid moves all four macros of a strip alike.
 lassign [master_size $sp_macro] sp_width sp_height
+lassign [master_size $tp_macro] tp_width tp_height
 set strip_gap [dict create \
   north [expr {ceil($north_gap / $track_pitch_x) * $track_pitch_x}] \
   south [expr {ceil($south_gap / $track_pitch_x) * $track_pitch_x}]]
@@ -88,7 +135,6 @@ foreach inst $sp_instances {
 # combiner. The second-pulse buffer moves south with the north strip in the
 # shrunk revision. place_macro snaps right by less than a track, so the start
 # is one track in.
-lassign [master_size $tp_macro] tp_width tp_height
 set tp_x [expr {$core_right - $tp_width - $track_pitch_x}]
 set first_y [expr {$core_bottom + $sp_height + $register_channel + $macro_halo}]
 set first_y [expr {$core_bottom + ceil(($first_y - $core_bottom) / $track_pitch_y) * $track_pitch_y}]
@@ -127,13 +173,43 @@ foreach row [$block getRows] {
   }
 }
 
+# Band fence
+# The interpolator and combiner are fenced into the band between the align
+# buffers' pin edges, which reaches as far west as the units' area at the
+# band's density needs. Left free at L = 9, the placer spread them into the
+# south register channel as well, and their nets then detoured around
+# u_align_first. The fence is one rectangle, because the global placer
+# spreads a group over its region's bounding box, and the place stage
+# dissolves it after global placement.
+set band_members [unit_members $band_units]
+set band_area 0.0
+foreach inst $band_members {
+  set master [$inst getMaster]
+  set band_area [expr {$band_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+lassign [macro_box *u_align_first.*] first_left - - first_top
+lassign [macro_box *u_align_second.*] - second_bottom - -
+set band_low [snap_row [expr {$first_top + $macro_halo}] ceil]
+set band_high [snap_row [expr {$second_bottom - $macro_halo}] floor]
+set band_left [expr {min($first_left - $macro_halo, $core_right - $band_area / $band_density / ($band_high - $band_low))}]
+set band_left [expr {$core_left + floor(($band_left - $core_left) / $site_width) * $site_width}]
+set band_region [odb::dbRegion_create $block band]
+$band_region setRegionType EXCLUSIVE
+odb::dbBox_create $band_region {*}[lmap value [list $band_left $band_low $core_right $band_high] { expr {round($value * $dbu)} }]
+odb::dbStringProperty_create $block fence_band [list $band_left $band_low $core_right $band_high]
+set band_group [odb::dbGroup_create $band_region band]
+foreach inst $band_members {
+  $band_group addInst $inst
+}
+puts [format "band fence: %d cells, %.0f um2, x %.2f to %.2f, y %.2f to %.2f" [llength $band_members] $band_area $band_left $core_right $band_low $band_high]
+
 # Pins
 # The streams enter and leave in the band between the align buffers, below
 # the north strip's register channel of the shrunk revision. The lag outputs
 # leave through the north gap in order, and every other port through the
 # south gap.
 set band_bottom [expr {$first_y + $tp_height + 10.0}]
-set band_top [expr {min($second_y, $core_top - $sp_height - $shrink_north - $register_channel) - 10.0}]
+set band_top [expr {min($second_y, $core_top - $sp_height - [shrink_depth] - $register_channel) - 10.0}]
 set north_pins [get_ports {dp_valid dp_weak dp_line[*] dp_segment[*] dp_lag[*] dp_quality[*]}]
 set west_pins [get_ports {bf_*}]
 set east_pins [get_ports {hf_*}]

@@ -61,9 +61,11 @@ set register_channel 80
 set shrink_share 0.125
 set utilization_limit 48
 
-# The interpolator and combiner are fenced into the band at this density.
+# The interpolator and combiner are fenced into the band at this density. At
+# 0.5 the band reached 320 um west of the align buffers, split the correlator
+# from the estimator and read -0.71 ns at global route, against -0.49 at 0.6.
 set band_units {combiner_out interpolator}
-set band_density 0.55
+set band_density 0.6
 
 # Tracks and layers
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

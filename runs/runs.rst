@@ -1,0 +1,140 @@
+Runs
+====
+
+Each run that decided something, with its record. Timing is setup at the slow corner in ``func``, with scan flops, 5% derate and 0.25 ns uncertainty, ideal clocks. Placement figures use the placement estimate and trial-route figures the global router's parasitics. Utilization is the plan's, standard-cell area over the core less the macros. No run has reached detailed routing, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+   * - `001 <001-l9-planned-core.rst>`_ L = 9, planned core
+     - 2026-12-25
+     - da2d374
+     - placement, trial global route
+     - +0.096 placed, -2.67 routed
+     - 0.000 placed
+     - -0.717
+     - not kept
+     - 
+     - 913,844
+     - 63.8%
+   * - `002 <002-synth-lag-count.rst>`_ synthesis, L = 9
+     - 2026-12-25
+     - da2d374
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 740,756 (48,578 cells)
+     - 
+   * - `002 <002-synth-lag-count.rst>`_ synthesis, L = 7
+     - 2026-12-25
+     - 41f39a2
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 690,671 (45,215 cells)
+     - 
+   * - `003 <003-l7-planned-core.rst>`_ L = 7, planned core
+     - 2026-12-25
+     - da2d374 and working RTL
+     - placement
+     - +0.121
+     - 0.000
+     - -0.722
+     - 
+     - 
+     - 849,506
+     - 59.3%
+   * - `004 <004-derived-outline.rst>`_ derived outline, no fence
+     - 2026-12-25
+     - da2d374 and working RTL
+     - trial global route
+     - +0.020 placed, -0.690 routed
+     - 0.000 placed, -22.94 routed
+     - -0.718
+     - 0
+     - 
+     - 852,919
+     - 41.7%
+   * - `005 <005-band-fence-two-boxes.rst>`_ band fence of two boxes
+     - 2026-12-25
+     - 41f39a2
+     - placement
+     - -15.566
+     - -2716.3
+     - -0.489
+     - 
+     - 
+     - 
+     - 42.1%
+   * - `006 <006-band-fence-rectangle.rst>`_ no fence, routability mode off
+     - 2026-12-25
+     - 41f39a2
+     - trial global route
+     - +0.126 placed, -0.532 routed
+     - 0.000 placed, -12.84 routed
+     - -0.717
+     - 0
+     - 
+     - 859,452
+     - 42.1%
+   * - `006 <006-band-fence-rectangle.rst>`_ band fence at density 0.5
+     - 2026-12-25
+     - 41f39a2
+     - trial global route
+     - -0.023 placed, -0.714 routed
+     - -0.023 placed, -34.21 routed
+     - -0.490
+     - 0
+     - 
+     - 860,347
+     - 42.1%
+   * - `006 <006-band-fence-rectangle.rst>`_ band fence at density 0.6
+     - 2026-12-25
+     - 41f39a2
+     - trial global route
+     - +0.107 placed, -0.485 routed
+     - 0.000 placed, -16.72 routed
+     - -0.489
+     - 0
+     - 
+     - 860,595
+     - 42.1%
+   * - `007 <007-channel-fences.rst>`_ channel fences
+     - 2026-12-25
+     - 41f39a2
+     - global placement (crashed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `008 <008-trial-place.rst>`_ band fence 0.6, registers pulled into channels
+     - 2026-12-25
+     - 41f39a2 and flow changes
+     - trial global route
+     - +0.107 placed, -0.481 routed
+     - 0.000 placed, -15.52 routed
+     - -0.488
+     - 0
+     - 
+     - 860,407
+     - 42.1%
