@@ -217,7 +217,7 @@ The die is 3:2 with a 30 um core margin for the ring. With A the routed standard
    W x H = A / 0.48 + 830,300
    W + 60 = 1.5 x (H + 60)
 
-At the planned A of about 690,000 um2 this gives a core of about 1,860 x 1,220 um (die 1,920 x 1,280 um). The outline is fixed from the measured routed area at RTL freeze. Until then the trial runs use this core.
+At the planned A of about 690,000 um2 this gives a core of about 1,860 x 1,220 um (die 1,920 x 1,280 um). The trial design is larger, so the flow derives the core from one setting, ``routed_cell_area`` in flow/wagtail/setup.tcl, rounding the margin up to 30.24 um, the width to a multiple of 0.48 um and the height to a multiple of 3.78 um. The trial takes A = 977,000 um2, the placed cell area at seven lags (849,506 um2) plus 15% for the clock tree, hold buffers and routing repair, which gives a core of 2,088.48 x 1,375.92 um and a die of 2,148.96 x 1,436.40 um (runs/004). The outline is fixed from the measured routed area at RTL freeze.
 
 Macro strips
 ~~~~~~~~~~~~
@@ -240,9 +240,11 @@ The eight single-port macros form two strips flush with the north and south core
 
 An 80 um channel is kept under each SP pin edge for the capture and address registers, which must sit close to the macro pins. The macros block Metal1 to Metal4 and Metal5 runs east-west, so no signal crosses a strip north-south. Only the centre channels and the ends of the strips connect the pins on the north and south edges to the middle band.
 
+During global placement the interpolator and combiner are held by a fence in the east band (x from 1,264.80 um to the core's east edge, y from 449.82 to 986.58 um), sized for a density of 0.6, which stops them from spreading into the south register channel and detouring around ``u_align_first``. The fence is dissolved before legalization. After global placement every register on an SRAM pin is moved at least 30 um and four rows into the channel of the macro it serves. The placer's routability mode is off, because it inflated the band's cells by 28 to 39% (runs/005 to 008).
+
 The middle band holds, west to east, the input stage against the ``bf_`` pins, the correlator at the centre, the estimator below the ``dp_`` channel, the register file above the south channel, and in the east the two two-port macros against the east core edge: the second-pulse store above (R0, pins down) and the first-pulse delay below (MX, pins up). The interpolator and combiner sit between them and against the ``hf_`` pins. The interpolator is the largest unit (about 12,000 cells by the plan's estimate), so it also spreads west of the two-port macros, as it must in the shrunk revision, where the gap between them is only about 300 um.
 
-A strip fits a 3:2 core down to a core width of 1,747 um, which is reached at about 560,000 um2 of routed cells. Below that, the first plan turned each strip's west pair to the west edge. That does not fit: four rotated macros need 1,667 um of west edge, stacked two deep their pins face the backs of the inner ones, and the rotation turns the macros' upright Metal4 supply pins parallel to the Metal5 straps that must cross them. So every macro stays in R0 or MX. If the frozen area is below 560,000 um2, one macro of each strip moves to a second row, in a different column from the others, behind its own 80 um pin channel. We check the outline against this rule at RTL freeze, for both revisions.
+A strip fits a 3:2 core down to a core width of 1,747 um, which is reached at about 560,000 um2 of routed cells. The trial core is 2,088 um wide, and the shrunk revision keeps that width, so both outlines hold both strips in R0 and MX with about 170 um to spare on each side. The shrunk middle band, 1,375.92 - 122.3 - 2 x 191.34 = 871 um high, still holds the two two-port macros (137 um each) with their 80 um channels. Below that, the first plan turned each strip's west pair to the west edge. That does not fit: four rotated macros need 1,667 um of west edge, stacked two deep their pins face the backs of the inner ones, and the rotation turns the macros' upright Metal4 supply pins parallel to the Metal5 straps that must cross them. So every macro stays in R0 or MX. If the frozen area is below 560,000 um2, one macro of each strip moves to a second row, in a different column from the others, behind its own 80 um pin channel. We check the outline against this rule at RTL freeze, for both revisions.
 
 Pins
 ~~~~
@@ -252,14 +254,14 @@ The ``bf_`` pins are on the west edge and the ``hf_`` pins on the east edge, bot
 Power grid
 ~~~~~~~~~~
 
-The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, a ring on Metal5 and TopMetal1, and block supply pins on every TopMetal1 strap over the core. The chip's TopMetal2 then feeds the grid across its whole area and not only at the ring. With pins on the ring's sides only, the north and south sides would carry the whole current, about 1.2 ohm for a 10 um ring at 37 to 46 mA, or 3.7 to 4.6% of drop against the 3% limit. Metal5 straps cross the SRAMs' upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and they are kept sparse enough to leave signal tracks over the strips. TopMetal2 belongs to the chip, and nothing of ours is drawn on it. Signals route on Metal1 to Metal5.
+The grid uses Metal1 rails, vertical TopMetal1 straps (2.2 um every 75.6 um) with via stacks down to the rails, horizontal Metal5 straps (2.2 um every 40 um) over the macros, a ring on Metal5 and TopMetal1, and block supply pins on every TopMetal1 strap over the core. Over the standard cells Metal5 straps would run parallel to the rails and join nothing, so they are kept to the macros. The chip's TopMetal2 then feeds the grid across its whole area and not only at the ring. With pins on the ring's sides only, the north and south sides would carry the whole current, about 1.2 ohm for a 10 um ring at 37 to 46 mA, or 3.7 to 4.6% of drop against the 3% limit. Metal5 straps cross the SRAMs' upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and they are kept sparse enough to leave signal tracks over the strips. TopMetal2 belongs to the chip, and nothing of ours is drawn on it. Signals route on Metal1 to Metal5.
 
 The static IR drop limit is 3% per rail. In the chip our drop adds to the chip grid's own, so the chip integration shares out its budget with this figure in mind.
 
 Shrunk revision
 ---------------
 
-The Doppler processor to our north takes a strip of our outline once the base closes. The north edge moves south until the placeable area shrinks by one eighth, which brings utilization from 48% to 55%. At the planned core that is 1,437,500 / 8 / 1,860 = 97 um. The north strip and the ``dp_`` pins move down with the edge in the same order, and every west, east and south pin keeps its coordinates. The synthesized netlist is reused unchanged, and placement, scan stitching, clock tree and routing are redone. Equivalence with the base netlist is proved in functional mode with ``scan_en`` and ``test_mode`` held at 0, because restitched scan chains differ by design. The shrunk revision has its own outline and utilization checks, with the same timing and power limits.
+The Doppler processor to our north takes a strip of our outline once the base closes. The north edge moves south until the placeable area shrinks by one eighth, which brings utilization from 48% to 55%. At the planned core that is 1,437,500 / 8 / 1,860 = 97 um, and at the trial core the flow works it out as 122.3 um. The north strip and the ``dp_`` pins move down with the edge in the same order, and every west, east and south pin keeps its coordinates. The synthesized netlist is reused unchanged, and placement, scan stitching, clock tree and routing are redone. Equivalence with the base netlist is proved in functional mode with ``scan_en`` and ``test_mode`` held at 0, because restitched scan chains differ by design. The shrunk revision has its own outline and utilization checks, with the same timing and power limits.
 
 Verification
 ------------
