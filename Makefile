@@ -26,14 +26,16 @@ COMMON := flow/wagtail/setup.tcl flow/lib/common.tcl flow/lib/units.tcl $(KIT_VI
 SYNTH_INPUTS := $(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl flow/wagtail/setup.tcl $(KIT_VIEWS)
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl flow/wagtail/floorplan.tcl constraints/func.sdc $(COMMON)
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/lib/place.tcl flow/wagtail/channels.tcl constraints/func.sdc $(COMMON)
+SCAN_INPUTS := $(BUILD_DIR)/3_place.odb flow/lib/scan.tcl constraints/func.sdc $(COMMON)
 
 .PHONY: all synth floorplan place trial-route picture check-floorplan check-floorplan-fails check-flow-fails FORCE
-.PHONY: ci ci-function ci-selftest ci-early check-verdict-fails
+.PHONY: ci ci-function ci-selftest ci-early check-verdict-fails scan check-scan check-scan-fails
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
+scan: $(BUILD_DIR)/3_scan.odb
 
 # A stage reruns when its stamp changes, and the stamp, the hash of the tool's
 # version and its inputs' contents, is rewritten only when that hash differs.
@@ -68,6 +70,30 @@ $(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
 	$(call run,3_place,$(OPENROAD) -no_init -exit flow/lib/place.tcl)
+
+$(BUILD_DIR)/3_scan.stamp: $(BUILD_DIR)/3_place.odb FORCE
+	$(call stamp,$(OPENROAD) -version,$(SCAN_INPUTS))
+
+$(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.stamp
+	$(call run,3_scan,$(OPENROAD) -no_init -exit flow/lib/scan.tcl)
+
+# Shift through every chain, and no unknown control output after reset
+check-scan: $(BUILD_DIR)/3_scan.odb
+	tests/scan_shift.sh
+	tests/xcheck/reset_x.sh
+
+# Both checks must fail on broken copies: a cut chain, swapped flops, a
+# missing lockup latch and a cut reset pin.
+check-scan-fails: $(BUILD_DIR)/3_scan.odb
+	@mkdir -p $(LOG_DIR)
+	@for case in cut swap lockup; do \
+	  if tests/scan_shift.sh --broken $$case > $(LOG_DIR)/scan_broken_$$case.log 2>&1; then \
+	    echo "scan_shift passed a chain broken by $$case"; exit 1; fi; \
+	  echo "scan_shift fails on a chain broken by $$case, as it must"; \
+	done
+	@if tests/xcheck/reset_x.sh --broken > $(LOG_DIR)/reset_x_broken.log 2>&1; then \
+	  echo "reset_x passed a cut reset pin"; exit 1; fi
+	@echo "reset_x fails on a cut reset pin, as it must"
 
 # Floorplan and scan check on the placed design
 check-floorplan: $(BUILD_DIR)/3_place.odb

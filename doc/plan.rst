@@ -164,7 +164,7 @@ The chip's clock controller divides the core clock for its AXI master and gives 
 
 Both resets pass through a ``reset_sync`` of two flops on ``clk``, so each is asserted and released on a ``clk`` edge and every change it causes in the other domain lands on a timed edge. The synchronized resets drive the flops' asynchronous clears, timed as recovery and removal. ``rst_n`` clears the datapath and buffers and leaves the registers and counters. ``rst_axi_n`` returns the registers and counters to their reset values, and the datapath keeps the settings that it loaded at the start of the current transmit. The minimum reset length of 4 ``clk`` cycles and the first accepting cycle after each reset are given in interface.rst.
 
-Full scan uses 8 chains balanced by length and stitched by placement, with lockup latches where a chain crosses clock-gate branches, and no chain ends on a synchronizer's first stage. The functional clock gates (``clock_gate``, test enable on ``scan_en``) gate the correlator banks, the interpolator and the register file. In test mode the reset synchronizers are bypassed and the ``clk_axi`` gate is held open. Capture runs at the shift rate, because a capture at speed with the gate open would run 16.667 ns paths at 8.333 ns. Both resets must be applied after ``test_mode`` falls.
+Full scan uses 8 chains balanced by length and stitched by placement, with lockup latches where a chain crosses clock-gate branches, and no chain ends on a synchronizer's first stage. The scan stage (flow/lib/scan.tcl) sorts the flops by clock branch (``clk``, the correlator and interpolator gates, ``clk_axi`` and the settings gate), orders each branch along a Hilbert curve over the placement, joins the branches and cuts the list into eight chains, putting a lockup latch (sg13g2_dllrq_1) wherever a chain passes from one branch to the next. The reset synchronizers stay in the chains, each first stage directly ahead of its own second stage, so it feeds that flop alone. Each ``scan_out`` is gated by ``scan_en``, so it reads low in functional mode, where a chain may end on a register that the reset does not clear. The functional clock gates (``clock_gate``, test enable on ``scan_en``) gate the correlator banks, the interpolator and the register file. In test mode the reset synchronizers are bypassed and the ``clk_axi`` gate is held open. Capture runs at the shift rate, because a capture at speed with the gate open would run 16.667 ns paths at 8.333 ns. Both resets must be applied after ``test_mode`` falls.
 
 Timing budgets
 --------------
