@@ -95,10 +95,10 @@ check-scan-fails: $(BUILD_DIR)/3_scan.odb
 	  echo "reset_x passed a cut reset pin"; exit 1; fi
 	@echo "reset_x fails on a cut reset pin, as it must"
 
-# Floorplan and scan check on the placed design
-check-floorplan: $(BUILD_DIR)/3_place.odb
+# Floorplan and scan check on the placed and stitched design
+check-floorplan: $(BUILD_DIR)/3_scan.odb
 	@mkdir -p $(LOG_DIR)
-	@$(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1 || \
+	@CHECK_DB=$(BUILD_DIR)/3_scan.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1 || \
 	  { grep -E '^(FAIL|OPEN|CHECK)|rror' $(LOG_DIR)/check_floorplan.log | cut -c 1-240; exit 1; }
 	@grep -E '^(FAIL|OPEN|CHECK)' $(LOG_DIR)/check_floorplan.log | cut -c 1-240
 
@@ -157,11 +157,11 @@ MODEL_FILES := rtl/interpolator_coefficients_pkg.sv model/wagtail_model_pkg.sv m
 
 ci:
 	@start=$$(date +%s); \
-	for step in ci-function ci-selftest place ci-early check-floorplan check-floorplan-fails check-flow-fails check-verdict-fails; do \
+	for step in ci-function ci-selftest place ci-early scan check-floorplan check-scan check-floorplan-fails check-scan-fails check-flow-fails check-verdict-fails; do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step; \
 	done; \
 	echo "make ci passed in $$(( $$(date +%s) - start )) s"; \
-	echo "ci: 8 passed, 0 failed"
+	echo "ci: 11 passed, 0 failed"
 
 ci-function:
 	@mkdir -p $(CI_DIR)
