@@ -102,21 +102,20 @@ check-floorplan: $(BUILD_DIR)/3_scan.odb
 	  { grep -E '^(FAIL|OPEN|CHECK)|rror' $(LOG_DIR)/check_floorplan.log | cut -c 1-240; exit 1; }
 	@grep -E '^(FAIL|OPEN|CHECK)' $(LOG_DIR)/check_floorplan.log | cut -c 1-240
 
-# The check must fail on a broken copy (a macro turned to R180, a capture
-# register out of its channel and band cells out of the band) while the
-# listed scan miss stays open, and on the good database it must fail without
-# the pending list, with a stale row, with a row that gives no reason and
+# The check must fail on a broken copy of the unstitched placement (a macro
+# turned to R180, a capture register out of its channel, band cells out of
+# the band, and no chains), and it must fail without the pending list, with a stale row, with a row that gives no reason and
 # with a pending list that cannot be read.
-check-floorplan-fails: $(BUILD_DIR)/3_place.odb
+check-floorplan-fails: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_scan.odb
 	@mkdir -p $(BUILD_DIR)/broken $(LOG_DIR)
 	$(OPENROAD) -no_init -exit tests/cases/break_floorplan.tcl > $(LOG_DIR)/break_floorplan.log 2>&1
 	@if CHECK_DB=$(BUILD_DIR)/broken/3_place.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_broken.log 2>&1; then \
 	  echo "check_floorplan passed the broken copy"; exit 1; fi
-	@for wanted in '^FAIL orientation .*u_store_l0_even.* R180' '^FAIL channels/registers .*captured' '^FAIL band/fence' '^OPEN scan/chains'; do \
+	@for wanted in '^FAIL orientation .*u_store_l0_even.* R180' '^FAIL channels/registers .*captured' '^FAIL band/fence' '^FAIL scan/chains'; do \
 	  grep -q "$$wanted" $(LOG_DIR)/check_floorplan_broken.log || \
 	    { echo "check_floorplan on the broken copy printed no $$wanted"; tail -n 20 $(LOG_DIR)/check_floorplan_broken.log; exit 1; }; \
 	done
-	@echo "check_floorplan fails on the turned macro, the capture register and the band cells, as it must"
+	@echo "check_floorplan fails on the turned macro, the capture register, the band cells and the unstitched chains, as it must"
 	@for case in /dev/null:'^FAIL scan/chains' tests/cases/pending_stale.txt:'^FAIL pending floorplan_utilization' \
 	    tests/cases/pending_no_reason.txt:'^FAIL pending .* has no reason' tests/cases:'^FAIL pending cannot read'; do \
 	  pending=$${case%%:*}; wanted=$${case#*:}; log=$(LOG_DIR)/check_floorplan_pending_$$(basename $$pending).log; \
