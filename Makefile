@@ -27,15 +27,21 @@ SYNTH_INPUTS := $(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl flow/wagtail/setup
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl flow/wagtail/floorplan.tcl constraints/func.sdc $(COMMON)
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/lib/place.tcl flow/wagtail/channels.tcl constraints/func.sdc $(COMMON)
 SCAN_INPUTS := $(BUILD_DIR)/3_place.odb flow/lib/scan.tcl constraints/func.sdc $(COMMON)
+CTS_INPUTS := $(BUILD_DIR)/3_scan.odb flow/lib/cts.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
+ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
 
 .PHONY: all synth floorplan place trial-route picture check-floorplan check-floorplan-fails check-flow-fails FORCE
 .PHONY: ci ci-function ci-selftest ci-early check-verdict-fails scan check-scan check-scan-fails
+.PHONY: cts route gds layout-picture check-insertion check-insertion-fails check-route-fails
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 scan: $(BUILD_DIR)/3_scan.odb
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
 
 # A stage reruns when its stamp changes, and the stamp, the hash of the tool's
 # version and its inputs' contents, is rewritten only when that hash differs.
@@ -76,6 +82,47 @@ $(BUILD_DIR)/3_scan.stamp: $(BUILD_DIR)/3_place.odb FORCE
 
 $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.stamp
 	$(call run,3_scan,$(OPENROAD) -no_init -exit flow/lib/scan.tcl)
+
+$(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_scan.odb FORCE
+	$(call stamp,$(OPENROAD) -version,$(CTS_INPUTS))
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
+	$(call run,4_cts,$(OPENROAD) -no_init -exit flow/lib/cts.tcl)
+
+$(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call stamp,$(OPENROAD) -version,$(ROUTE_INPUTS))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.stamp
+	$(call run,5_route,$(OPENROAD) -no_init -exit flow/lib/route.tcl)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/lib/gds.py
+	$(call run,6_gds,klayout -zz -r flow/lib/gds.py)
+
+layout-picture: $(BUILD_DIR)/6_final.gds
+	klayout -zz -r flow/layout_picture.py
+
+# Insertion delay at every corner and mode against 3.0 ns, and SRAM clocks
+# no later than their capture banks; a limit of 0.1 ns must fail.
+check-insertion: $(BUILD_DIR)/6_final.odb
+	$(OPENROAD) -no_init -exit flow/check_insertion.tcl
+
+check-insertion-fails: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(LOG_DIR)
+	@if INSERTION_LIMIT=0.1 $(OPENROAD) -no_init -exit flow/check_insertion.tcl > $(LOG_DIR)/insertion_broken.log 2>&1; then \
+	  echo "check_insertion passed a 0.1 ns limit"; exit 1; fi
+	@grep -q 'FAIL insertion' $(LOG_DIR)/insertion_broken.log || { echo "check_insertion failed, but not on insertion"; exit 1; }
+	@echo "check_insertion fails on a 0.1 ns limit, as it must"
+
+# Global route must stop on overflow: a copy of the tree database with its
+# signal layers blocked across the core.
+check-route-fails: $(BUILD_DIR)/4_cts.odb
+	@mkdir -p $(BUILD_DIR)/broken $(LOG_DIR)
+	$(OPENROAD) -no_init -exit tests/cases/choke_routing.tcl > $(LOG_DIR)/choke_routing.log 2>&1
+	@if BUILD_DIR=$(BUILD_DIR)/broken IN_DB=$(BUILD_DIR)/broken/4_cts.odb ROUTE_CONGESTION_ITERATIONS=3 ROUTE_STOP_AFTER=global \
+	    $(OPENROAD) -no_init -exit flow/lib/route.tcl > $(LOG_DIR)/route_broken.log 2>&1; then \
+	  echo "route.tcl passed a choked database"; exit 1; fi
+	@grep -q 'FLOW FAIL: global route overflow' $(LOG_DIR)/route_broken.log || { echo "route.tcl failed, but not on overflow"; exit 1; }
+	@echo "route.tcl stops on global-route overflow, as it must"
 
 # Shift through every chain, and no unknown control output after reset
 check-scan: $(BUILD_DIR)/3_scan.odb

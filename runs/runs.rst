@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something, with its record. Timing is setup at the slow corner in ``func``, with scan flops, 5% derate and 0.25 ns uncertainty, ideal clocks. Placement figures use the placement estimate and trial-route figures the global router's parasitics. Utilization is the plan's, standard-cell area over the core less the macros. No run has reached detailed routing, so no DRC count exists yet.
+Each run that decided something, with its record. Timing is setup at the slow corner in ``func``, with scan flops, 5% derate and 0.25 ns uncertainty, ideal clocks. Placement figures use the placement estimate and trial-route figures the global router's parasitics. Utilization is the plan's, standard-cell area over the core less the macros. The DRC count is the router's own; no DRC deck has run yet.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +138,14 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 
      - 860,407
      - 42.1%
+   * - `009 <009-backend-proving.rst>`_ tree, route and GDS on run 001's placement
+     - 2026-12-25
+     - this commit
+     - detailed route, GDS
+     - -1.992 routed
+     - -45.7
+     - +0.016 slow, +0.008 fast
+     - 0
+     - 0 router, 1 antenna
+     - 963,065
+     - 67.2%
