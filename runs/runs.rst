@@ -149,3 +149,14 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 0 router, 1 antenna
      - 963,065
      - 67.2%
+   * - `010 <010-tree-on-run-008.rst>`_ scan and tree on run 008's placement
+     - 2026-12-25
+     - de1b7ea
+     - clock tree
+     - +0.12
+     - 0.000
+     - +0.03
+     - 
+     - 
+     - 916,698
+     - 44.9%
