@@ -160,3 +160,14 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 
      - 916,698
      - 44.9%
+   * - `011 <011-global-route-on-run-010.rst>`_ global route of run 010
+     - 2026-12-25
+     - be0ea4e
+     - global route, repaired
+     - -0.050
+     - -0.100
+     - +0.051
+     - 0
+     - 
+     - 
+     - 
