@@ -28,11 +28,13 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl flow/wagtail/f
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/lib/place.tcl flow/wagtail/channels.tcl constraints/func.sdc $(COMMON)
 SCAN_INPUTS := $(BUILD_DIR)/3_place.odb flow/lib/scan.tcl constraints/func.sdc $(COMMON)
 CTS_INPUTS := $(BUILD_DIR)/3_scan.odb flow/lib/cts.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
-ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
+GRT_INPUTS := $(BUILD_DIR)/4_cts.odb flow/lib/global_route.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
+ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb flow/lib/route.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
 
 .PHONY: all synth floorplan place trial-route picture check-floorplan check-floorplan-fails check-flow-fails FORCE
 .PHONY: ci ci-function ci-selftest ci-early check-verdict-fails scan check-scan check-scan-fails
 .PHONY: cts route gds layout-picture check-insertion check-insertion-fails check-route-fails
+.PHONY: check-final check-final-fails check-gds check-gds-fails signoff
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -89,7 +91,13 @@ $(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_scan.odb FORCE
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
 	$(call run,4_cts,$(OPENROAD) -no_init -exit flow/lib/cts.tcl)
 
-$(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
+$(BUILD_DIR)/5_1_grt.stamp: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call stamp,$(OPENROAD) -version,$(GRT_INPUTS))
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.stamp
+	$(call run,5_1_grt,$(OPENROAD) -no_init -exit flow/lib/global_route.tcl)
+
+$(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(ROUTE_INPUTS))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.stamp
@@ -113,16 +121,56 @@ check-insertion-fails: $(BUILD_DIR)/6_final.odb
 	@grep -q 'FAIL insertion' $(LOG_DIR)/insertion_broken.log || { echo "check_insertion failed, but not on insertion"; exit 1; }
 	@echo "check_insertion fails on a 0.1 ns limit, as it must"
 
+# The final layout against the plan: utilization of the routed standard
+# cells over the core less the macros, pins, macros, layers and chains
+# (check_floorplan.tcl on 6_final.odb), and no TopMetal2 shape in the GDS.
+check-final: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(LOG_DIR)
+	@CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_final.log 2>&1 || \
+	  { grep -E '^(FAIL|OPEN|CHECK)|rror' $(LOG_DIR)/check_final.log | cut -c 1-240; exit 1; }
+	@grep -E '^(FAIL|OPEN|CHECK)|^PASS utilization' $(LOG_DIR)/check_final.log | cut -c 1-240
+	@$(MAKE) --no-print-directory check-gds
+
+check-gds: $(BUILD_DIR)/6_final.gds
+	@klayout -zz -r flow/check_gds.py
+
+# check_gds.py must fail on a copy of the GDS with one TopMetal2 box.
+check-gds-fails: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(BUILD_DIR)/broken $(LOG_DIR)
+	@klayout -zz -r tests/cases/add_topmetal2.py > $(LOG_DIR)/add_topmetal2.log 2>&1
+	@if CHECK_GDS=$(BUILD_DIR)/broken/6_final.gds klayout -zz -r flow/check_gds.py > $(LOG_DIR)/check_gds_broken.log 2>&1; then \
+	  echo "check_gds passed a GDS with a TopMetal2 box"; exit 1; fi
+	@grep -q '^FAIL layers/TopMetal2 1 shapes' $(LOG_DIR)/check_gds_broken.log || { echo "check_gds failed, but not on TopMetal2"; cat $(LOG_DIR)/check_gds_broken.log; exit 1; }
+	@echo "check_gds fails on a GDS with a TopMetal2 box, as it must"
+
+check-final-fails: check-gds-fails check-insertion-fails
+
+# Every result from the RTL to the GDS, the whole sign-off, and the project's
+# own checks of what sign-off does not measure. Each part runs even when an
+# earlier one fails, and the target fails if any did.
+SIGNOFF_DIR ?= build/signoff/wagtail
+SIGNOFF_JOBS ?= 8
+signoff: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(LOG_DIR); status=0; \
+	for step in check-scan check-insertion check-final check-final-fails; do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
+	done; \
+	echo "== signoff run"; \
+	$(SIGNOFF) run signoff/wagtail.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.txt 2>&1 || status=1; \
+	grep -E '^(SIGNOFF|  *[a-z]+ +(FAIL|OPEN))' $(LOG_DIR)/signoff.txt || tail -n 30 $(LOG_DIR)/signoff.txt; \
+	tail -n 1 $(LOG_DIR)/signoff.txt; \
+	exit $$status
+
 # Global route must stop on overflow: a copy of the tree database with its
 # signal layers blocked across the core.
 check-route-fails: $(BUILD_DIR)/4_cts.odb
 	@mkdir -p $(BUILD_DIR)/broken $(LOG_DIR)
 	$(OPENROAD) -no_init -exit tests/cases/choke_routing.tcl > $(LOG_DIR)/choke_routing.log 2>&1
-	@if BUILD_DIR=$(BUILD_DIR)/broken IN_DB=$(BUILD_DIR)/broken/4_cts.odb ROUTE_CONGESTION_ITERATIONS=3 ROUTE_STOP_AFTER=global \
-	    $(OPENROAD) -no_init -exit flow/lib/route.tcl > $(LOG_DIR)/route_broken.log 2>&1; then \
-	  echo "route.tcl passed a choked database"; exit 1; fi
-	@grep -q 'FLOW FAIL: global route overflow' $(LOG_DIR)/route_broken.log || { echo "route.tcl failed, but not on overflow"; exit 1; }
-	@echo "route.tcl stops on global-route overflow, as it must"
+	@if BUILD_DIR=$(BUILD_DIR)/broken IN_DB=$(BUILD_DIR)/broken/4_cts.odb ROUTE_CONGESTION_ITERATIONS=3 \
+	    $(OPENROAD) -no_init -exit flow/lib/global_route.tcl > $(LOG_DIR)/route_broken.log 2>&1; then \
+	  echo "global_route.tcl passed a choked database"; exit 1; fi
+	@grep -q 'FLOW FAIL: global route overflow' $(LOG_DIR)/route_broken.log || { echo "global_route.tcl failed, but not on overflow"; exit 1; }
+	@echo "global_route.tcl stops on global-route overflow, as it must"
 
 # Shift through every chain, and no unknown control output after reset
 check-scan: $(BUILD_DIR)/3_scan.odb
@@ -211,7 +259,7 @@ ci:
 
 ci-function:
 	@mkdir -p $(CI_DIR)
-	@$(SIGNOFF) run signoff/wagtail.toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j 8 > $(CI_DIR)/function.txt 2>&1 || \
+	@$(SIGNOFF) run signoff/wagtail.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j 8 > $(CI_DIR)/function.txt 2>&1 || \
 	  { tail -n 30 $(CI_DIR)/function.txt; exit 1; }
 	@flow/verdict.sh signoff $(CI_DIR)/function.txt PARTIAL OPEN PASS || { tail -n 30 $(CI_DIR)/function.txt; exit 1; }
 

@@ -3,10 +3,14 @@ include = "signoff/wagtail.limits.toml"
 design = "design.json"
 patience = 2
 
+# The build folder; -D build=FOLDER judges a copy of a run's results.
+[vars]
+build = "build/wagtail"
+
 [files]
-synth = "build/wagtail/1_synth.v"
-odb = "build/wagtail/6_final.odb"
-gds = "build/wagtail/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # Modes, the functional one first
 [[mode]]
@@ -53,11 +57,6 @@ names = ["axi_rdata[27]", "axi_rdata[29]", "axi_rdata[31]"]
 reason = "interface.rst, Registers: no register has these bits set, since only ID reaches above bit 23 and its 0x5750 has them at 0"
 
 [[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the RTL ties scan_out low until the scan stage stitches the chains; this entry goes when it lands"
-
-[[allow]]
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "interface.rst, Registers: bits 1:0 of an address are ignored"
@@ -68,9 +67,9 @@ names = ["axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wd
 reason = "interface.rst, Registers: the only writable bits are SETTINGS 0, 11:8 and 23:16 and COUNTER_CLEAR 3:0, so these data bits and the top byte's strobe select nothing"
 
 [[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "scan_in drives nothing until the scan stage stitches the chains; this entry goes when it lands"
+what = "latch"
+names = ["scan_lockup*"]
+reason = "plan.rst, Scan: a lockup latch (sg13g2_dllrq_1, open while its clock is low) holds the scan data for half a cycle where a chain passes from one clock-gate branch to the next; they are transparent only in shift and pass no functional data"
 
 # Resets
 [[crossing]]

@@ -1,11 +1,11 @@
-# Routing stage: global route, antennas, fill, detailed route and the final views
+# Routing stage: antennas, fill, detailed route and the final views, from 5_1_grt.odb
 
 source flow/lib/common.tcl
 source flow/wagtail/clock.tcl
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
-set in_db [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : "$build_dir/4_cts.odb"}]
+set in_db [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : "$build_dir/5_1_grt.odb"}]
 set antenna_cell sg13g2_antennanp
 set congestion_iterations [expr {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)] ? $::env(ROUTE_CONGESTION_ITERATIONS) : 100}]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -50,38 +50,23 @@ proc mark {name} {
 set run_times {}
 set stage_start [clock seconds]
 
-# Global route
-tee -variable route_log "global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
-  -congestion_report_file $reports_dir/route_congestion.rpt"
-set overflow [route_overflow $route_log]
-puts "global route overflow: $overflow"
-mark global_route
-if {$overflow != 0} {
-  fail "global route overflow of $overflow, see $reports_dir/route_congestion.rpt"
+# The global route's overflow, as the global-route stage recorded it
+if {[catch {exec cat $reports_dir/global_route.txt} recorded]
+    || ![regexp -line {^global route overflow\s+(\d+)$} $recorded -> overflow]} {
+  fail "no overflow in $reports_dir/global_route.txt"
 }
-estimate_parasitics -global_routing
-report_timing route_global
 
-# Repair on global-route parasitics
-# A net that the router takes around a macro can come out far longer than the placement's estimate.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-detailed_placement
-check_legal route_repair
-tee -variable route_log "global_route -end_incremental -verbose -congestion_report_file $reports_dir/route_congestion_repair.rpt"
-set overflow [route_overflow $route_log]
-puts "global route overflow after repair: $overflow"
-mark repair_global
-if {$overflow != 0} {
-  fail "global route overflow of $overflow after repair, see $reports_dir/route_congestion_repair.rpt"
-}
-estimate_parasitics -global_routing
-report_timing route_repair
-write_db $build_dir/5_1_grt.odb
-if {[info exists ::env(ROUTE_STOP_AFTER)] && $::env(ROUTE_STOP_AFTER) eq "global"} {
-  exit 0
+# Port nets
+# The tree builder gives the clock's root net a double-spacing rule, and the
+# clk pin stands one 0.48 um track from its neighbours on the south edge, so
+# the router cannot leave the pin with that spacing: run 012 ended with three
+# Metal2 spacing markers at the clk pin. A net that reaches a port keeps the
+# default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[llength [$net getBTerms]] && [$net getNonDefaultRule] ne "NULL"} {
+    puts "default rule for port net [$net getName], was [[$net getNonDefaultRule] getName]"
+    $net setNonDefaultRule NULL
+  }
 }
 
 # Antennas

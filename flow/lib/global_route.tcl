@@ -1,0 +1,90 @@
+# Global-route stage: global route and repair on its parasitics, written as 5_1_grt.odb
+
+source flow/lib/common.tcl
+source flow/wagtail/clock.tcl
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+set in_db [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : "$build_dir/4_cts.odb"}]
+set antenna_cell sg13g2_antennanp
+set congestion_iterations [expr {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)] ? $::env(ROUTE_CONGESTION_ITERATIONS) : 100}]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+read_views
+read_db $in_db
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+layer_settings
+set_dont_use $dont_use_cells
+
+# The congestion table's Total line ends in the total overflow, and a log without one fails.
+proc route_overflow {log} {
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log -> horizontal vertical total]} {
+    fail "no congestion total in the global route log"
+  }
+  return $total
+}
+
+proc router_violations {log} {
+  set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
+  if {![llength $counts]} {
+    fail "no violation count in the detailed route log"
+  }
+  return [lindex $counts end]
+}
+
+proc antenna_violations {stage} {
+  tee -variable log "check_antennas -report_file $::reports_dir/${stage}_antennas.txt"
+  if {![regexp {Found (\d+) net violations} $log -> nets]} {
+    fail "no net count in the check_antennas log"
+  }
+  return $nets
+}
+
+proc mark {name} {
+  set now [clock seconds]
+  puts [format "%s took %d s" $name [expr {$now - $::stage_start}]]
+  lappend ::run_times $name [expr {$now - $::stage_start}]
+  set ::stage_start $now
+}
+set run_times {}
+set stage_start [clock seconds]
+
+# Global route
+tee -variable route_log "global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
+  -congestion_report_file $reports_dir/route_congestion.rpt"
+set overflow [route_overflow $route_log]
+puts "global route overflow: $overflow"
+mark global_route
+if {$overflow != 0} {
+  fail "global route overflow of $overflow, see $reports_dir/route_congestion.rpt"
+}
+estimate_parasitics -global_routing
+report_timing route_global
+
+# Repair on global-route parasitics
+# A net that the router takes around a macro can come out far longer than the placement's estimate.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+check_legal route_repair
+tee -variable route_log "global_route -end_incremental -verbose -congestion_report_file $reports_dir/route_congestion_repair.rpt"
+set overflow [route_overflow $route_log]
+puts "global route overflow after repair: $overflow"
+mark repair_global
+if {$overflow != 0} {
+  fail "global route overflow of $overflow after repair, see $reports_dir/route_congestion_repair.rpt"
+}
+estimate_parasitics -global_routing
+report_timing route_repair
+write_db $build_dir/5_1_grt.odb
+
+
+set handle [open $reports_dir/global_route.txt w]
+puts $handle "global route overflow  $overflow"
+foreach {name seconds} $run_times {
+  puts $handle [format "%-22s %d s" $name $seconds]
+}
+close $handle
