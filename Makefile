@@ -28,13 +28,14 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl flow/wagtail/f
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/lib/place.tcl flow/wagtail/channels.tcl constraints/func.sdc $(COMMON)
 SCAN_INPUTS := $(BUILD_DIR)/3_place.odb flow/lib/scan.tcl constraints/func.sdc $(COMMON)
 CTS_INPUTS := $(BUILD_DIR)/3_scan.odb flow/lib/cts.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
-GRT_INPUTS := $(BUILD_DIR)/4_cts.odb flow/lib/global_route.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
-ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb flow/lib/route.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
+GRT_INPUTS := $(BUILD_DIR)/4_cts.odb flow/lib/global_route.tcl flow/lib/routing.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
+ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb flow/lib/route.tcl flow/lib/routing.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
+ECO_INPUTS := $(BUILD_DIR)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/routing.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
 
 .PHONY: all synth floorplan place trial-route picture check-floorplan check-floorplan-fails check-flow-fails FORCE
 .PHONY: ci ci-function ci-selftest ci-early check-verdict-fails scan check-scan check-scan-fails
-.PHONY: cts route gds layout-picture check-insertion check-insertion-fails check-route-fails
-.PHONY: check-final check-final-fails check-gds check-gds-fails signoff
+.PHONY: cts route eco gds layout-picture check-insertion check-insertion-fails check-route-fails
+.PHONY: check-final check-final-fails check-gds check-gds-fails check-scan-final signoff
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -42,7 +43,8 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 scan: $(BUILD_DIR)/3_scan.odb
 cts: $(BUILD_DIR)/4_cts.odb
-route: $(BUILD_DIR)/6_final.odb
+route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
 # A stage reruns when its stamp changes, and the stamp, the hash of the tool's
@@ -100,8 +102,17 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.stamp
 $(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(ROUTE_INPUTS))
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.stamp
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
 	$(call run,5_route,$(OPENROAD) -no_init -exit flow/lib/route.tcl)
+
+$(BUILD_DIR)/6_eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$(OPENROAD) -version,$(ECO_INPUTS))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco.stamp
+	$(call run,6_eco_extract,env IN_DB=$(BUILD_DIR)/5_route.odb EXTRACT_STAGE=eco_start $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
+	$(call run,6_eco,$(OPENROAD) -no_init -exit flow/lib/eco.tcl)
+	$(call run,6_final_extract,env IN_DB=$(BUILD_DIR)/6_final.odb EXTRACT_STAGE=final $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
+	@cp $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/6_final.spef
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/lib/gds.py
 	$(call run,6_gds,klayout -zz -r flow/lib/gds.py)
@@ -150,15 +161,15 @@ check-final-fails: check-gds-fails check-insertion-fails
 # earlier one fails, and the target fails if any did.
 SIGNOFF_DIR ?= build/signoff/wagtail
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(LOG_DIR); status=0; \
-	for step in check-scan check-insertion check-final check-final-fails; do \
+	for step in check-scan-final check-insertion check-final check-final-fails; do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
 	done; \
 	echo "== signoff run"; \
-	$(SIGNOFF) run signoff/wagtail.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.txt 2>&1 || status=1; \
-	grep -E '^(SIGNOFF|  *[a-z]+ +(FAIL|OPEN))' $(LOG_DIR)/signoff.txt || tail -n 30 $(LOG_DIR)/signoff.txt; \
-	tail -n 1 $(LOG_DIR)/signoff.txt; \
+	$(SIGNOFF) run signoff/wagtail.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.txt 2>&1 || status=1; \
+	grep -E '^(FAIL|OPEN|ERROR|SIGNOFF) ' $(LOG_DIR)/signoff.txt || tail -n 30 $(LOG_DIR)/signoff.txt; \
 	exit $$status
 
 # Global route must stop on overflow: a copy of the tree database with its
@@ -176,6 +187,11 @@ check-route-fails: $(BUILD_DIR)/4_cts.odb
 check-scan: $(BUILD_DIR)/3_scan.odb
 	tests/scan_shift.sh
 	tests/xcheck/reset_x.sh
+
+# The same on the final netlist, with the tree, repair buffers and ECO in it
+check-scan-final: $(BUILD_DIR)/6_final.odb
+	tests/scan_shift.sh --db $(BUILD_DIR)/6_final.odb
+	tests/xcheck/reset_x.sh --db $(BUILD_DIR)/6_final.odb
 
 # Both checks must fail on broken copies: a cut chain, swapped flops, a
 # missing lockup latch and a cut reset pin.
@@ -199,18 +215,18 @@ check-floorplan: $(BUILD_DIR)/3_scan.odb
 
 # The check must fail on a broken copy of the unstitched placement (a macro
 # turned to R180, a capture register out of its channel, band cells out of
-# the band, and no chains), and it must fail without the pending list, with a stale row, with a row that gives no reason and
+# the band, a die wider than 3:2, and no chains), and it must fail without the pending list, with a stale row, with a row that gives no reason and
 # with a pending list that cannot be read.
 check-floorplan-fails: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_scan.odb
 	@mkdir -p $(BUILD_DIR)/broken $(LOG_DIR)
 	$(OPENROAD) -no_init -exit tests/cases/break_floorplan.tcl > $(LOG_DIR)/break_floorplan.log 2>&1
 	@if CHECK_DB=$(BUILD_DIR)/broken/3_place.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_broken.log 2>&1; then \
 	  echo "check_floorplan passed the broken copy"; exit 1; fi
-	@for wanted in '^FAIL orientation .*u_store_l0_even.* R180' '^FAIL channels/registers .*captured' '^FAIL band/fence' '^FAIL scan/chains'; do \
+	@for wanted in '^FAIL orientation .*u_store_l0_even.* R180' '^FAIL channels/registers .*captured' '^FAIL band/fence' '^FAIL scan/chains' '^FAIL outline/aspect'; do \
 	  grep -q "$$wanted" $(LOG_DIR)/check_floorplan_broken.log || \
 	    { echo "check_floorplan on the broken copy printed no $$wanted"; tail -n 20 $(LOG_DIR)/check_floorplan_broken.log; exit 1; }; \
 	done
-	@echo "check_floorplan fails on the turned macro, the capture register, the band cells and the unstitched chains, as it must"
+	@echo "check_floorplan fails on the turned macro, the capture register, the band cells, the unstitched chains and the wide die, as it must"
 	@for case in /dev/null:'^FAIL scan/chains' tests/cases/pending_stale.txt:'^FAIL pending floorplan_utilization' \
 	    tests/cases/pending_no_reason.txt:'^FAIL pending .* has no reason' tests/cases:'^FAIL pending cannot read'; do \
 	  pending=$${case%%:*}; wanted=$${case#*:}; log=$(LOG_DIR)/check_floorplan_pending_$$(basename $$pending).log; \
@@ -284,3 +300,6 @@ check-verdict-fails:
 	done
 
 FORCE:
+
+# A stage that fails leaves no database behind.
+.DELETE_ON_ERROR:

@@ -219,6 +219,13 @@ The die is 3:2 with a 30 um core margin for the ring. With A the routed standard
 
 At the planned A of about 690,000 um2 this gives a core of about 1,860 x 1,220 um (die 1,920 x 1,280 um). The trial design is larger, so the flow derives the core from one setting, ``routed_cell_area`` in flow/wagtail/setup.tcl, rounding the margin up to 30.24 um, the width to a multiple of 0.48 um and the height to a multiple of 3.78 um. The trial takes A = 977,000 um2, the placed cell area at seven lags (849,506 um2) plus 15% for the clock tree, hold buffers and routing repair, which gives a core of 2,088.48 x 1,375.92 um and a die of 2,148.96 x 1,436.40 um (runs/004). The outline is fixed from the measured routed area at RTL freeze.
 
+The RTL is frozen at commit 41f39a2 (see RTL freeze below). Its routed standard-cell area is 920,000 um2 (919,992 um2 in run 013, fill aside), which gives the outline that the base revision takes from now on::
+
+   core  2,045.28 x 1,345.68 um    placeable 1,922,000 um2, 47.9% at A = 920,000 um2
+   die   2,105.76 x 1,406.16 um    1.498 to 1, margin 30.24 um
+
+The trial outline (core 2,088.48 x 1,375.92 um) stays in flow/wagtail/setup.tcl until the base revision is rebuilt on this one. For the shrunk revision, one eighth of 1,922,000 um2 is 240,250 um2, so the north edge moves 117.5 um south, and utilization becomes 54.7%.
+
 Macro strips
 ~~~~~~~~~~~~
 
@@ -262,6 +269,18 @@ Shrunk revision
 ---------------
 
 The Doppler processor to our north takes a strip of our outline once the base closes. The north edge moves south until the placeable area shrinks by one eighth, which brings utilization from 48% to 55%. At the planned core that is 1,437,500 / 8 / 1,860 = 97 um, and at the trial core the flow works it out as 122.3 um. The north strip and the ``dp_`` pins move down with the edge in the same order, and every west, east and south pin keeps its coordinates. The synthesized netlist is reused unchanged, and placement, scan stitching, clock tree and routing are redone. Equivalence with the base netlist is proved in functional mode with ``scan_en`` and ``test_mode`` held at 0, because restitched scan chains differ by design. The shrunk revision has its own outline and utilization checks, with the same timing and power limits.
+
+Routing and ECO
+---------------
+
+Global routing and its repair form one stage (5_1_grt.odb), and detailed routing with antenna repair and fill another (5_route.odb). Port nets keep the default routing rule, because the tree builder's double spacing on the ``clk`` root cannot leave a pin that stands one track from its neighbours.
+
+The last repairs run as an ECO stage on the routed database (flow/lib/eco.tcl). Its parasitics are extracted the way sign-off extracts them: the kit's OpenRCX rules, the technology LEF's cut resistances, and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The platform's own rules read 0.36 ns more setup slack than sign-off did in run 012, while this extraction gives sign-off's figure. The stage splits every clock driver with more than 8 loads, runs the resizer's design, setup and hold repairs, reroutes each net whose pins changed or moved, and writes the final views.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 41f39a2, with ``LAG_COUNT`` 7. The routed runs call for no RTL change. Run 013 meets setup and hold at every corner in both modes under sign-off (setup +0.121 ns at the slow corner, hold +0.049 ns at the fast one), and its worst paths, the issue bank's select in ``combiner_out`` and the correlator's operand fan-out, are repaired in the layout. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with that reason. Coverage is part of CI from the freeze on.
 
 Verification
 ------------

@@ -41,6 +41,15 @@ set snap [expr {$track_pitch_x + 0.01}]
 lassign [box_um $core] core_left core_bottom core_right core_top
 lassign [box_um $die] die_left die_bottom die_right die_top
 
+# Outline
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set aspect [expr {$die_width / $die_height}]
+item [expr {abs($aspect - $die_aspect) <= 0.01}] outline/aspect "die [format %.2f $die_width] x [format %.2f $die_height] um, [format %.3f $aspect] to 1, wanted $die_aspect"
+set margins [list [expr {$core_left - $die_left}] [expr {$core_bottom - $die_bottom}] [expr {$die_right - $core_right}] [expr {$die_top - $core_top}]]
+set margin_low [tcl::mathfunc::min {*}$margins]
+item [expr {$margin_low >= $core_margin}] outline/margin "core margin [format %.2f $margin_low] um at least, planned $core_margin um"
+
 # Settings
 set top_signal [lindex [split $signal_layers -] end]
 set top_clock [lindex [split $clock_layers -] end]
@@ -344,9 +353,6 @@ if {![llength $misplaced]} {
 # A register that serves both macros of a line may sit under either of them.
 set channels [dict create]
 foreach {name inst} $macros {
-  if {[[$inst getMaster] getName] ne $sp_macro} {
-    continue
-  }
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   if {[$inst getOrient] eq "R0"} {
     set channel [list $x0 [expr {$y0 - $register_channel}] $x1 $y0]

@@ -45,6 +45,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the floorplan stage swaps in scan flops and the chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread"
 
+# Scan ports in functional mode
+# The specification budgets the scan ports only in shift. The flow's SDC gives
+# them the east edge's budget on clk in func, so that none is unconstrained.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
 # Netlist structure
 [[allow]]
 what = "constant_output"

@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/wagtail/clock.tcl
+source flow/lib/routing.tcl
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
@@ -17,36 +18,6 @@ set_propagated_clock [all_clocks]
 layer_settings
 set_dont_use $dont_use_cells
 
-# The congestion table's Total line ends in the total overflow, and a log without one fails.
-proc route_overflow {log} {
-  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log -> horizontal vertical total]} {
-    fail "no congestion total in the global route log"
-  }
-  return $total
-}
-
-proc router_violations {log} {
-  set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
-  if {![llength $counts]} {
-    fail "no violation count in the detailed route log"
-  }
-  return [lindex $counts end]
-}
-
-proc antenna_violations {stage} {
-  tee -variable log "check_antennas -report_file $::reports_dir/${stage}_antennas.txt"
-  if {![regexp {Found (\d+) net violations} $log -> nets]} {
-    fail "no net count in the check_antennas log"
-  }
-  return $nets
-}
-
-proc mark {name} {
-  set now [clock seconds]
-  puts [format "%s took %d s" $name [expr {$now - $::stage_start}]]
-  lappend ::run_times $name [expr {$now - $::stage_start}]
-  set ::stage_start $now
-}
 set run_times {}
 set stage_start [clock seconds]
 

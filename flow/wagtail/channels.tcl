@@ -1,7 +1,7 @@
-# Register channels under the single-port macros' pin edges
+# Register channels under the macros' pin edges
 
-# The channel under one macro's pin edge, 80 um deep below the north strip
-# or above the south strip, less the macro halo
+# The channel under one macro's pin edge, 80 um deep below a macro in R0
+# and above one in MX, less the macro halo
 proc channel_box {macro} {
   lassign [macro_box [$macro getName]] left bottom right top
   if {[$macro getOrient] eq "R0"} {
@@ -11,23 +11,24 @@ proc channel_box {macro} {
 }
 
 # The global placer pulls capture and address registers along the strip
-# towards their other ends, up to 370 um from their macros. Each one outside
+# towards their other ends, up to 370 um from their macros, and it keeps the
+# two-port macros' registers out of the band fence, which put them beyond
+# the macros' far edges (run 013). Each one outside
 # the channel of the macros that it serves moves to the nearest place at
 # least a margin inside it, so that legalization, which spreads the moved
-# registers, keeps them in the channel.
+# registers, keeps them in the channel. Under the two-port macros the band's
+# cells crowd the channel, and legalization moved one register 4.5 rows
+# beyond a margin of 4 rows, so the margin is 8 rows.
 proc pull_into_channels {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set site [[lindex [$block getRows] 0] getSite]
   set margin_x [expr {round(30 * $dbu)}]
-  set margin_y [expr {4 * [$site getHeight]}]
+  set margin_y [expr {8 * [$site getHeight]}]
 
   # Channels that each register serves
   set served [dict create]
   foreach macro [block_instances] {
-    if {[[$macro getMaster] getName] ne $::sp_macro} {
-      continue
-    }
     set box [lmap value [channel_box $macro] { expr {round($value * $dbu)} }]
     foreach iterm [$macro getITerms] {
       if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {

@@ -1,5 +1,6 @@
-# Writes a copy of the placed design that check_floorplan must fail three ways: u_store_l0_even turned to R180,
-# one read capture register moved out of its channel, and a twentieth of the band's cells moved out of the band
+# Writes a copy of the placed design that check_floorplan must fail four ways: u_store_l0_even turned to R180,
+# one read capture register moved out of its channel, a twentieth of the band's cells moved out of the band,
+# and a die 120 um wider than 3:2
 
 source flow/lib/common.tcl
 read_views
@@ -35,6 +36,11 @@ set members [unit_members $band_units]
 foreach inst [lrange $members 0 [expr {[llength $members] / 20}]] {
   $inst setLocation [$core xMin] [$core yMin]
 }
+
+# Die wider than 3:2
+set die [$block getDieArea]
+$die set_xhi [expr {[$die xMax] + 120 * [$block getDbUnitsPerMicron]}]
+$block setDieArea $die
 
 file mkdir $build_dir/broken
 write_db $build_dir/broken/3_place.odb

@@ -1,0 +1,164 @@
+# ECO stage: the last repairs on the routed database, timed as sign-off times it, and the final views
+
+source flow/lib/common.tcl
+source flow/wagtail/clock.tcl
+source flow/lib/routing.tcl
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+set in_db [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : "$build_dir/5_route.odb"}]
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+read_views
+read_db $in_db
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+layer_settings
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set run_times {}
+set stage_start [clock seconds]
+
+# Parasitics
+# flow/lib/extract.tcl has extracted them from the same database, as sign-off does.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco_start_$corner.spef
+}
+
+# Netlist snapshot
+# Every net whose pins change or move is rerouted.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+
+# Clock fanout
+# Where the tree's sinks lie close together, the builder leaves out the
+# middle levels of its tree, and clkbuf_0_clk_axi_regs drove the 32 leaf
+# buffers of clk_axi itself, against Liberty's fanout limit of 8. Each such
+# driver gets buffers of its own type between it and its loads, one for each
+# 8 loads, taken in order along x.
+remove_fillers
+global_route -start_incremental
+set split_drivers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $cts_cluster_size} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($cts_cluster_size)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach member $members {
+      lassign $member pin_x pin_y iterm
+      set x [expr {$x + $pin_x / double($dbu) / [llength $members]}]
+      set y [expr {$y + $pin_y / double($dbu) / [llength $members]}]
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      lappend pins [get_pins [string map {[ \\[ ] \\]} $name]]
+    }
+    insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins $pins -location [list $x $y] \
+      -buffer_name [$inst getName]_split_$group -net_name [$net getName]_split_$group
+  }
+  puts "split [$inst getName]: [llength $loads] loads over $groups buffers"
+  incr split_drivers
+}
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+report_timing eco_repair
+detailed_placement
+check_legal eco
+set pins_after [net_pins]
+set changed 0
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "nets to reroute: $changed"
+tee -variable route_log "global_route -end_incremental -verbose -congestion_report_file $reports_dir/eco_congestion.rpt"
+set overflow [route_overflow $route_log]
+if {$overflow != 0} {
+  fail "global route overflow of $overflow after the ECO, see $reports_dir/eco_congestion.rpt"
+}
+mark repair
+
+# Routing
+filler_placement $fill_cells
+global_connect
+tee -variable detail_log "detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1"
+set violations [router_violations $detail_log]
+set antennas [antenna_violations eco]
+mark detailed_route
+if {$antennas > 0} {
+  remove_fillers
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin 30
+  check_legal eco_antennas
+  filler_placement $fill_cells
+  global_connect
+  tee -variable detail_log "detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1"
+  set violations [router_violations $detail_log]
+  set antennas [antenna_violations eco]
+  mark antenna_round
+}
+
+# Final views
+# The views are written before extraction, which drops the router's patches.
+global_connect
+check_supplies
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_sdc $build_dir/6_final.sdc
+
+
+set handle [open $reports_dir/eco.txt w]
+puts $handle "split clock drivers    $split_drivers"
+puts $handle "rerouted nets          $changed"
+puts $handle "router violations      $violations"
+puts $handle "antenna violations     $antennas"
+foreach {name seconds} $run_times {
+  puts $handle [format "%-22s %d s" $name $seconds]
+}
+close $handle
+puts [string trim [exec cat $reports_dir/eco.txt]]

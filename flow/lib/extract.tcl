@@ -1,0 +1,32 @@
+# Parasitics of a routed database at the slow and fast corners, extracted as sign-off extracts them, and its timing
+
+source flow/lib/common.tcl
+source flow/wagtail/clock.tcl
+source flow/lib/routing.tcl
+set stage $::env(EXTRACT_STAGE)
+read_views
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Sign-off extracts with the kit's own OpenRCX rules and the technology LEF's
+# cut resistances, and scales the capacitance by 1.12 at the slow corner and
+# 0.88 at the fast one. The platform's rules read 0.36 ns more setup slack
+# than sign-off on run 012. Extraction rewrites the router's patches, so it
+# runs in a session of its own and the database is not written.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  extract_parasitics -ext_model_file $rcx_rules
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  write_spef $build_dir/${stage}_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/${stage}_$corner.spef
+}
+report_stage $stage
+report_timing $stage
