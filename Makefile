@@ -109,8 +109,10 @@ $(BUILD_DIR)/6_eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(ECO_INPUTS))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco.stamp
-	$(call run,6_eco_extract,env IN_DB=$(BUILD_DIR)/5_route.odb EXTRACT_STAGE=eco_start $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
-	$(call run,6_eco,$(OPENROAD) -no_init -exit flow/lib/eco.tcl)
+	$(call run,6_eco_1_extract,env IN_DB=$(BUILD_DIR)/5_route.odb EXTRACT_STAGE=eco_1 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
+	$(call run,6_eco_1,env ECO_ROUND=1 IN_DB=$(BUILD_DIR)/5_route.odb OUT_DB=$(BUILD_DIR)/6_eco_1.odb $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
+	$(call run,6_eco_2_extract,env IN_DB=$(BUILD_DIR)/6_eco_1.odb EXTRACT_STAGE=eco_2 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
+	$(call run,6_eco_2,env ECO_ROUND=2 IN_DB=$(BUILD_DIR)/6_eco_1.odb OUT_DB=$(BUILD_DIR)/6_final.odb FINAL_VIEWS=1 $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
 	$(call run,6_final_extract,env IN_DB=$(BUILD_DIR)/6_final.odb EXTRACT_STAGE=final $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
 	@cp $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/6_final.spef
 

@@ -1,4 +1,6 @@
-# ECO stage: the last repairs on the routed database, timed as sign-off times it, and the final views
+# ECO round: repairs on the routed database, timed as sign-off times it
+# The stage runs two rounds, and the second one sizes what the first one
+# left, on parasitics extracted afresh.
 
 source flow/lib/common.tcl
 source flow/wagtail/clock.tcl
@@ -6,7 +8,10 @@ source flow/lib/routing.tcl
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
-set in_db [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : "$build_dir/5_route.odb"}]
+set round $::env(ECO_ROUND)
+set in_db $::env(IN_DB)
+set out_db $::env(OUT_DB)
+set final_views [expr {[info exists ::env(FINAL_VIEWS)] && $::env(FINAL_VIEWS)}]
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 read_views
@@ -25,7 +30,7 @@ set stage_start [clock seconds]
 # Parasitics
 # flow/lib/extract.tcl has extracted them from the same database, as sign-off does.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco_start_$corner.spef
+  read_spef -corner $corner $build_dir/eco_${round}_$corner.spef
 }
 
 # Netlist snapshot
@@ -98,12 +103,27 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# A net that the resizer adds or splits has no parasitics until it is
+# routed, since the SPEF cannot be mixed with the router's estimates, so
+# its delay reads short. In run 014 the first round's new buffers ended up
+# driving long wires (-0.510 ns), and a second round that buffered again
+# made it worse (-0.726 ns). The second round therefore resizes cells for
+# timing, whose wires the SPEF still describes, and buffers only what still
+# breaks a slew or capacitance limit, with buffers of at least sg13g2_buf_4,
+# which drive the unseen wire.
+if {$round == 1} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+} else {
+  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  repair_design
+  unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-report_timing eco_repair
+report_timing eco_${round}_repair
 detailed_placement
-check_legal eco
+check_legal eco_$round
 set pins_after [net_pins]
 set changed 0
 dict for {name pins} $pins_after {
@@ -116,43 +136,45 @@ dict for {name pins} $pins_after {
   }
 }
 puts "nets to reroute: $changed"
-tee -variable route_log "global_route -end_incremental -verbose -congestion_report_file $reports_dir/eco_congestion.rpt"
+tee -variable route_log "global_route -end_incremental -verbose -congestion_report_file $reports_dir/eco_${round}_congestion.rpt"
 set overflow [route_overflow $route_log]
 if {$overflow != 0} {
-  fail "global route overflow of $overflow after the ECO, see $reports_dir/eco_congestion.rpt"
+  fail "global route overflow of $overflow after the ECO, see $reports_dir/eco_${round}_congestion.rpt"
 }
 mark repair
 
 # Routing
 filler_placement $fill_cells
 global_connect
-tee -variable detail_log "detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1"
+tee -variable detail_log "detailed_route -output_drc $reports_dir/eco_${round}_drc.rpt -verbose 1"
 set violations [router_violations $detail_log]
-set antennas [antenna_violations eco]
+set antennas [antenna_violations eco_$round]
 mark detailed_route
 if {$antennas > 0} {
   remove_fillers
   repair_antennas $antenna_cell -iterations 1 -ratio_margin 30
-  check_legal eco_antennas
+  check_legal eco_${round}_antennas
   filler_placement $fill_cells
   global_connect
-  tee -variable detail_log "detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1"
+  tee -variable detail_log "detailed_route -output_drc $reports_dir/eco_${round}_drc.rpt -verbose 1"
   set violations [router_violations $detail_log]
-  set antennas [antenna_violations eco]
+  set antennas [antenna_violations eco_$round]
   mark antenna_round
 }
 
-# Final views
-# The views are written before extraction, which drops the router's patches.
+# Database and final views
+# They are written before any extraction, which rewrites the router's patches.
 global_connect
 check_supplies
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-write_sdc $build_dir/6_final.sdc
+write_db $out_db
+if {$final_views} {
+  write_def $build_dir/6_final.def
+  write_verilog $build_dir/6_final.v
+  write_sdc $build_dir/6_final.sdc
+}
 
 
-set handle [open $reports_dir/eco.txt w]
+set handle [open $reports_dir/eco_$round.txt w]
 puts $handle "split clock drivers    $split_drivers"
 puts $handle "rerouted nets          $changed"
 puts $handle "router violations      $violations"
@@ -161,4 +183,4 @@ foreach {name seconds} $run_times {
   puts $handle [format "%-22s %d s" $name $seconds]
 }
 close $handle
-puts [string trim [exec cat $reports_dir/eco.txt]]
+puts [string trim [exec cat $reports_dir/eco_$round.txt]]
