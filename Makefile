@@ -217,12 +217,13 @@ check-floorplan: $(BUILD_DIR)/3_scan.odb
 
 # The check must fail on a broken copy of the unstitched placement (a macro
 # turned to R180, a capture register out of its channel, band cells out of
-# the band, a die wider than 3:2, and no chains), and it must fail without the pending list, with a stale row, with a row that gives no reason and
+# the band, a die wider than 3:2, and no chains, judged with an empty pending
+# list), and it must fail without the pending list, with a stale row, with a row that gives no reason and
 # with a pending list that cannot be read.
 check-floorplan-fails: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_scan.odb
 	@mkdir -p $(BUILD_DIR)/broken $(LOG_DIR)
 	$(OPENROAD) -no_init -exit tests/cases/break_floorplan.tcl > $(LOG_DIR)/break_floorplan.log 2>&1
-	@if CHECK_DB=$(BUILD_DIR)/broken/3_place.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_broken.log 2>&1; then \
+	@if CHECK_DB=$(BUILD_DIR)/broken/3_place.odb PENDING_FILE=/dev/null $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_broken.log 2>&1; then \
 	  echo "check_floorplan passed the broken copy"; exit 1; fi
 	@for wanted in '^FAIL orientation .*u_store_l0_even.* R180' '^FAIL channels/registers .*captured' '^FAIL band/fence' '^FAIL scan/chains' '^FAIL outline/aspect'; do \
 	  grep -q "$$wanted" $(LOG_DIR)/check_floorplan_broken.log || \
