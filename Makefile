@@ -112,7 +112,9 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco.stamp
 	$(call run,6_eco_1_extract,env IN_DB=$(BUILD_DIR)/5_route.odb EXTRACT_STAGE=eco_1 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
 	$(call run,6_eco_1,env ECO_ROUND=1 IN_DB=$(BUILD_DIR)/5_route.odb OUT_DB=$(BUILD_DIR)/6_eco_1.odb $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
 	$(call run,6_eco_2_extract,env IN_DB=$(BUILD_DIR)/6_eco_1.odb EXTRACT_STAGE=eco_2 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
-	$(call run,6_eco_2,env ECO_ROUND=2 IN_DB=$(BUILD_DIR)/6_eco_1.odb OUT_DB=$(BUILD_DIR)/6_final.odb FINAL_VIEWS=1 $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
+	$(call run,6_eco_2,env ECO_ROUND=2 IN_DB=$(BUILD_DIR)/6_eco_1.odb OUT_DB=$(BUILD_DIR)/6_eco_2.odb $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
+	$(call run,6_eco_3_extract,env IN_DB=$(BUILD_DIR)/6_eco_2.odb EXTRACT_STAGE=eco_3 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
+	$(call run,6_eco_3,env ECO_ROUND=3 IN_DB=$(BUILD_DIR)/6_eco_2.odb OUT_DB=$(BUILD_DIR)/6_final.odb FINAL_VIEWS=1 $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
 	$(call run,6_final_extract,env IN_DB=$(BUILD_DIR)/6_final.odb EXTRACT_STAGE=final $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
 	@cp $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/6_final.spef
 

@@ -224,7 +224,7 @@ The RTL is frozen at commit 41f39a2 (see RTL freeze below). Its routed standard-
    core  2,045.28 x 1,345.68 um    placeable 1,922,000 um2, 47.9% at A = 920,000 um2
    die   2,105.76 x 1,406.16 um    1.498 to 1, margin 30.24 um
 
-The trial outline (core 2,088.48 x 1,375.92 um) stays in flow/wagtail/setup.tcl until the base revision is rebuilt on this one. For the shrunk revision, one eighth of 1,922,000 um2 is 240,250 um2, so the north edge moves 117.5 um south, and utilization becomes 54.7%.
+The trial outline (core 2,088.48 x 1,375.92 um) stays in flow/wagtail/setup.tcl until the base revision is rebuilt on this one. The core is 2,045 um wide, above the 1,747 um that a macro strip needs, so both revisions keep every macro in R0 or MX (Macro strips below). For the shrunk revision, one eighth of 1,922,000 um2 is 240,250 um2, so the north edge moves 117.5 um south, and utilization becomes 54.7%.
 
 Macro strips
 ~~~~~~~~~~~~
@@ -275,7 +275,9 @@ Routing and ECO
 
 Global routing and its repair form one stage (5_1_grt.odb), and detailed routing with antenna repair and fill another (5_route.odb). Port nets keep the default routing rule, because the tree builder's double spacing on the ``clk`` root cannot leave a pin that stands one track from its neighbours.
 
-The last repairs run as an ECO stage on the routed database (flow/lib/eco.tcl). Its parasitics are extracted the way sign-off extracts them: the kit's OpenRCX rules, the technology LEF's cut resistances, and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The platform's own rules read 0.36 ns more setup slack than sign-off did in run 012, while this extraction gives sign-off's figure. The stage splits every clock driver with more than 8 loads, runs the resizer's design, setup and hold repairs, reroutes each net whose pins changed or moved, and writes the final views.
+The last repairs run as an ECO stage on the routed database (flow/lib/eco.tcl), in three rounds. Each round's parasitics are extracted the way sign-off extracts them: the kit's OpenRCX rules, the technology LEF's cut resistances, and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The platform's own rules read 0.36 ns more setup slack than sign-off did in run 012, while this extraction gives sign-off's figure.
+
+The first round splits every clock driver with more than 8 loads and runs the resizer's design, setup and hold repairs. A net that the resizer adds has no parasitics until it is routed, because the SPEF cannot be mixed with the router's estimates, so the first round's new buffers can end up on long wires that it never saw. The second round, on a fresh extraction, therefore resizes cells for setup and buffers only what still breaks a slew or capacitance limit, with ``sg13g2_buf_4`` as the smallest buffer. A driver that still breaks one then gets an ``sg13g2_buf_8`` beside it, and an input port net that drives a hold delay cell more than 100 um from its pin gets a port buffer in front of that cell. The south pins sit at the end of a 190 um gap without rows, and a delay cell's small input gate at the end of that much Metal2 breaks the antenna ratio. The third round repairs only hold, which the second round's driver buffers can take from a path into an SRAM input. Each round reroutes every net whose pins changed or moved.
 
 RTL freeze
 ----------

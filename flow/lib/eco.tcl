@@ -1,6 +1,6 @@
 # ECO round: repairs on the routed database, timed as sign-off times it
-# The stage runs two rounds, and the second one sizes what the first one
-# left, on parasitics extracted afresh.
+# The stage runs three rounds, each on parasitics extracted afresh: the
+# second sizes what the first left, and the third mends hold.
 
 source flow/lib/common.tcl
 source flow/wagtail/clock.tcl
@@ -23,6 +23,20 @@ layer_settings
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# The timing net of a database net. Bus bits carry escaped brackets in some
+# database names and not in the timing names, which a get_nets pattern cannot
+# spell, so each bracket becomes a wildcard and the name must then match.
+proc timing_net {name} {
+  set plain [string map {\\[ [ \\] ]} $name]
+  set found [concat [get_nets -quiet [string map {\\[ ?? \\] ?? [ ? ] ?} $name]] [get_nets -quiet [string map {[ ? ] ?} $plain]]]
+  foreach net $found {
+    if {[get_full_name $net] in [list $name $plain]} {
+      return $net
+    }
+  }
+  fail "no timing net for $name"
+}
 
 set run_times {}
 set stage_start [clock seconds]
@@ -114,12 +128,75 @@ foreach inst [$block getInsts] {
 if {$round == 1} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-} else {
+}
+if {$round == 2} {
   set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
   repair_design
   unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+  # Port nets
+  # The south pins sit at the end of a 190 um gap without rows, so the first
+  # cell on a port net stands that far up a Metal2 wire. Round 1's hold
+  # repair put a delay cell there on scan_in[5], whose small input gate broke
+  # the antenna ratio (420 against 200), and no diode mended it. A port net
+  # that drives a delay cell over 100 um from its pin gets a port buffer in
+  # front of it, whose larger gate that wire allows, as at every other port.
+  foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    set pin_box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] - x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {[string match sg13g2_dlygate* [[[$iterm getInst] getMaster] getName]] && $distance > 100.0} {
+        insert_buffer -buffer_cell $port_buffer -net [timing_net [$net getName]] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name input_[string map {[ _ ] _} [$term getName]]_eco -net_name [string map {[ _ ] _} [$term getName]]_eco
+        puts "port buffer on [$term getName]"
+        break
+      }
+    }
+  }
+
+  # Electrical leftovers
+  # repair_design left two such nets of run 014 as they were. A driver that
+  # still breaks a slew or capacitance limit on the extracted wires gets an
+  # sg13g2_buf_8 beside it, which takes the whole wire.
+  tee -quiet -variable checks "report_check_types -max_slew -max_capacitance -violators"
+  set drivers [dict create]
+  foreach line [split $checks \n] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set drivers [$net getName] [lrange [$other getAvgXY] 1 2]
+      }
+    }
+  }
+  set count 0
+  dict for {name xy} $drivers {
+    lassign $xy x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [timing_net $name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_drive_$count -net_name eco_drive_net_$count
+    puts "driver buffer eco_drive_$count on $name"
+    incr count
+  }
 }
+
+# Round 3 only repairs hold, which round 2's driver buffers took from their
+# paths: the one on u_store_l1_even's A_DIN[27] left its SRAM hold at -0.047
+# ns in run 015's first pass.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 report_timing eco_${round}_repair
 detailed_placement
