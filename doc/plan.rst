@@ -219,7 +219,7 @@ The die is 3:2 with a 30 um core margin for the ring. With A the routed standard
 
 At the planned A of about 690,000 um2 this gives a core of about 1,860 x 1,220 um (die 1,920 x 1,280 um). The trial design is larger, so the flow derives the core from one setting, ``routed_cell_area`` in flow/wagtail/setup.tcl, rounding the margin up to 30.24 um, the width to a multiple of 0.48 um and the height to a multiple of 3.78 um. The trial takes A = 977,000 um2, the placed cell area at seven lags (849,506 um2) plus 15% for the clock tree, hold buffers and routing repair, which gives a core of 2,088.48 x 1,375.92 um and a die of 2,148.96 x 1,436.40 um (runs/004). The outline is fixed from the measured routed area at RTL freeze.
 
-The RTL is frozen at commit 41f39a2 (see RTL freeze below). Its routed standard-cell area is 920,000 um2 (919,992 um2 in run 013, fill aside), which gives the outline that the base revision takes from now on::
+The RTL is frozen at commit 41f39a2 (see RTL freeze below). Its routed standard-cell area is about 920,000 um2 (918,890 um2 in run 015 and 919,992 um2 in run 013, fill aside), which gives the outline that the base revision takes from now on::
 
    core  2,045.28 x 1,345.68 um    placeable 1,922,000 um2, 47.9% at A = 920,000 um2
    die   2,105.76 x 1,406.16 um    1.498 to 1, margin 30.24 um
@@ -282,7 +282,7 @@ The first round splits every clock driver with more than 8 loads and runs the re
 RTL freeze
 ----------
 
-The RTL is frozen at commit 41f39a2, with ``LAG_COUNT`` 7. The routed runs call for no RTL change. Run 013 meets setup and hold at every corner in both modes under sign-off (setup +0.121 ns at the slow corner, hold +0.049 ns at the fast one), and its worst paths, the issue bank's select in ``combiner_out`` and the correlator's operand fan-out, are repaired in the layout. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with that reason. Coverage is part of CI from the freeze on.
+The RTL is frozen at commit 41f39a2, with ``LAG_COUNT`` 7. The routed runs call for no RTL change. Runs 013 to 015 meet setup and hold at every corner in both modes under sign-off (run 015: setup +0.039 ns at the slow corner, hold +0.047 ns at the fast one). The worst paths of the trial route, the issue bank's select in ``combiner_out`` and the correlator's operand fan-out, are repaired in the layout, and what remained at sign-off was wiring, not logic depth. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with that reason. Coverage is part of CI from the freeze on.
 
 Verification
 ------------

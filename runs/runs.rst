@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something, with its record. Timing is setup at the slow corner in ``func``, with scan flops, 5% derate and 0.25 ns uncertainty, ideal clocks. Placement figures use the placement estimate and trial-route figures the global router's parasitics. Utilization is the plan's, standard-cell area over the core less the macros. The DRC count is the router's own; no DRC deck has run yet.
+Each run that decided something, with its record. Timing is setup at the slow corner in ``func``, with scan flops, 5% derate and 0.25 ns uncertainty, ideal clocks up to placement and the built tree after it. From run 012 on, routed figures are sign-off's, or the flow's own extraction done the same way where the record says so. Placement figures use the placement estimate and trial-route figures the global router's parasitics. Utilization is the plan's, standard-cell area over the core less the macros. The DRC count is the router's own; no DRC deck has run yet.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +171,47 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 
      - 
      - 
+   * - `012 <012-first-signoff.rst>`_ detailed route of run 011, first full sign-off
+     - 2026-12-25
+     - ce99aa9
+     - GDS, ``signoff run``
+     - -0.063
+     - -0.095
+     - +0.020
+     - 0
+     - 5 router (clk pin), 0 sign-off
+     - 919,582
+     - 45.0%
+   * - `013 <013-eco-signoff.rst>`_ default rule on port nets, ECO stage
+     - 2026-12-25
+     - dbbdfbf
+     - GDS, ``make signoff``
+     - +0.121
+     - 0.000
+     - +0.049
+     - 0
+     - 0
+     - 919,992
+     - 45.0%
+   * - `014 <014-channels-two-eco-rounds.rst>`_ two-port registers in their channels, two ECO rounds
+     - 2026-12-25
+     - f5583c4
+     - GDS, ``make signoff``
+     - +0.038
+     - 0.000
+     - +0.047
+     - 0
+     - 0, 1 antenna
+     - 918,727
+     - 45.0%
+   * - `015 <015-eco-port-and-driver-buffers.rst>`_ port and driver buffers, hold round
+     - 2026-12-25
+     - f6ea65a
+     - GDS, ``make signoff``, SIGNOFF OPEN
+     - +0.039
+     - 0.000
+     - +0.047
+     - 0
+     - 0
+     - 918,890
+     - 45.0%
