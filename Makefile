@@ -220,7 +220,7 @@ check-floorplan: $(BUILD_DIR)/3_scan.odb
 # The check must fail on a broken copy of the unstitched placement (a macro
 # turned to R180, a capture register out of its channel, band cells out of
 # the band, a die wider than 3:2, and no chains, judged with an empty pending
-# list), and it must fail without the pending list, with a stale row, with a row that gives no reason and
+# list), it must fail utilization against a limit of 40%, and it must fail without the pending list, with a stale row, with a row that gives no reason and
 # with a pending list that cannot be read.
 check-floorplan-fails: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_scan.odb
 	@mkdir -p $(BUILD_DIR)/broken $(LOG_DIR)
@@ -232,6 +232,10 @@ check-floorplan-fails: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_scan.odb
 	    { echo "check_floorplan on the broken copy printed no $$wanted"; tail -n 20 $(LOG_DIR)/check_floorplan_broken.log; exit 1; }; \
 	done
 	@echo "check_floorplan fails on the turned macro, the capture register, the band cells, the unstitched chains and the wide die, as it must"
+	@if CHECK_DB=$(BUILD_DIR)/3_scan.odb UTILIZATION_LIMIT=40 $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_limit.log 2>&1 || \
+	    ! grep -q '^FAIL utilization' $(LOG_DIR)/check_floorplan_limit.log; then \
+	  echo "check_floorplan did not fail utilization against a 40% limit"; exit 1; fi
+	@echo "check_floorplan fails utilization against a 40% limit, as it must"
 	@for case in /dev/null:'^FAIL scan/chains' tests/cases/pending_stale.txt:'^FAIL pending floorplan_utilization' \
 	    tests/cases/pending_no_reason.txt:'^FAIL pending .* has no reason' tests/cases:'^FAIL pending cannot read'; do \
 	  pending=$${case%%:*}; wanted=$${case#*:}; log=$(LOG_DIR)/check_floorplan_pending_$$(basename $$pending).log; \

@@ -284,6 +284,9 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
+if {[info exists ::env(UTILIZATION_LIMIT)]} {
+  set utilization_limit $::env(UTILIZATION_LIMIT)
+}
 item [expr {$utilization <= $utilization_limit}] utilization "[format %.1f $utilization] % of [format %.0f $free_area] um2, at most $utilization_limit %"
 
 # Pins
