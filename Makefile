@@ -3,11 +3,13 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
-DESIGN := wagtail
+# DESIGN names the revision: wagtail (the base) or wagtail_shrink.
+DESIGN ?= wagtail
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/$(DESIGN)
 LOG_DIR := $(BUILD_DIR)/logs
-export BUILD_DIR
+FLOW_DESIGN := $(DESIGN)
+export BUILD_DIR FLOW_DESIGN
 export TMPDIR := /tmp
 
 YOSYS ?= yosys
@@ -22,20 +24,20 @@ ifeq ($(strip $(KIT_VIEWS)),)
 $(error flow/lib/views.tcl found no kit views; are FLOW_HOME and PDK_ROOT set?)
 endif
 
-COMMON := flow/wagtail/setup.tcl flow/lib/common.tcl flow/lib/units.tcl $(KIT_VIEWS)
+COMMON := flow/$(DESIGN)/setup.tcl flow/wagtail/setup.tcl flow/lib/design.tcl flow/lib/common.tcl flow/lib/units.tcl flow/wagtail/channels.tcl $(KIT_VIEWS)
 SYNTH_INPUTS := $(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl flow/wagtail/setup.tcl $(KIT_VIEWS)
-FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl flow/wagtail/floorplan.tcl constraints/func.sdc $(COMMON)
-PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/lib/place.tcl flow/wagtail/channels.tcl constraints/func.sdc $(COMMON)
+FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/wagtail/floorplan.tcl constraints/func.sdc $(COMMON)
+PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/lib/place.tcl constraints/func.sdc $(COMMON)
 SCAN_INPUTS := $(BUILD_DIR)/3_place.odb flow/lib/scan.tcl constraints/func.sdc $(COMMON)
-CTS_INPUTS := $(BUILD_DIR)/3_scan.odb flow/lib/cts.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
-GRT_INPUTS := $(BUILD_DIR)/4_cts.odb flow/lib/global_route.tcl flow/lib/routing.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
-ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb flow/lib/route.tcl flow/lib/routing.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
-ECO_INPUTS := $(BUILD_DIR)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/routing.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
+CTS_INPUTS := $(BUILD_DIR)/3_scan.odb flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
+GRT_INPUTS := $(BUILD_DIR)/4_cts.odb flow/lib/global_route.tcl flow/lib/routing.tcl flow/$(DESIGN)/clock.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
+ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb flow/lib/route.tcl flow/lib/routing.tcl flow/$(DESIGN)/clock.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
+ECO_INPUTS := $(BUILD_DIR)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/routing.tcl flow/$(DESIGN)/clock.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
 
 .PHONY: all synth floorplan place trial-route picture check-floorplan check-floorplan-fails check-flow-fails FORCE
 .PHONY: ci ci-function ci-selftest ci-early check-verdict-fails scan check-scan check-scan-fails
 .PHONY: cts route eco gds layout-picture check-insertion check-insertion-fails check-route-fails
-.PHONY: check-final check-final-fails check-gds check-gds-fails check-scan-final signoff
+.PHONY: check-final check-final-fails check-gds check-gds-fails check-scan-final check-stage-fails signoff
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -55,71 +57,72 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Runs a stage with its log in $(LOG_DIR), and prints the log's end if it fails.
+# Runs a stage with its log in $(LOG_DIR) (flow/stage.sh): its outputs are
+# removed first, and the stage fails when the tool fails or ends without
+# writing every one of them.
 define run
-@mkdir -p $(LOG_DIR)
-@start=$$(date +%s); \
-if ! $(2) > $(LOG_DIR)/$(1).log 2>&1; then tail -n 30 $(LOG_DIR)/$(1).log; echo "$(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; fi; \
-echo "$(1) took $$(( $$(date +%s) - start )) s"
+@flow/stage.sh $(1) $(LOG_DIR) $(2) -- $(3)
 endef
 
 $(BUILD_DIR)/1_synth.stamp: FORCE
 	$(call stamp,$(YOSYS) -V,$(SYNTH_INPUTS))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
-	$(call run,1_synth,$(YOSYS) -c flow/synth.tcl)
+	$(call run,1_synth,$@,$(YOSYS) -c flow/synth.tcl)
 
 $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
 	$(call stamp,$(OPENROAD) -version,$(FLOORPLAN_INPUTS))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
-	$(call run,2_floorplan,$(OPENROAD) -no_init -exit flow/lib/floorplan.tcl)
+	$(call run,2_floorplan,$@,$(OPENROAD) -no_init -exit flow/lib/floorplan.tcl)
 
 $(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(PLACE_INPUTS))
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
-	$(call run,3_place,$(OPENROAD) -no_init -exit flow/lib/place.tcl)
+	$(call run,3_place,$@,$(OPENROAD) -no_init -exit flow/lib/place.tcl)
 
 $(BUILD_DIR)/3_scan.stamp: $(BUILD_DIR)/3_place.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(SCAN_INPUTS))
 
 $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.stamp
-	$(call run,3_scan,$(OPENROAD) -no_init -exit flow/lib/scan.tcl)
+	$(call run,3_scan,$@,$(OPENROAD) -no_init -exit flow/lib/scan.tcl)
 
 $(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_scan.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(CTS_INPUTS))
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
-	$(call run,4_cts,$(OPENROAD) -no_init -exit flow/lib/cts.tcl)
+	$(call run,4_cts,$@,$(OPENROAD) -no_init -exit flow/lib/cts.tcl)
 
 $(BUILD_DIR)/5_1_grt.stamp: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(GRT_INPUTS))
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.stamp
-	$(call run,5_1_grt,$(OPENROAD) -no_init -exit flow/lib/global_route.tcl)
+	$(call run,5_1_grt,$@,$(OPENROAD) -no_init -exit flow/lib/global_route.tcl)
 
 $(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(ROUTE_INPUTS))
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
-	$(call run,5_route,$(OPENROAD) -no_init -exit flow/lib/route.tcl)
+	$(call run,5_route,$@,$(OPENROAD) -no_init -exit flow/lib/route.tcl)
 
 $(BUILD_DIR)/6_eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(ECO_INPUTS))
 
+ECO_SPEF = $(BUILD_DIR)/$(1)_slow.spef $(BUILD_DIR)/$(1)_fast.spef $(BUILD_DIR)/$(1)_spef.source
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco.stamp
-	$(call run,6_eco_1_extract,env IN_DB=$(BUILD_DIR)/5_route.odb EXTRACT_STAGE=eco_1 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
-	$(call run,6_eco_1,env ECO_ROUND=1 IN_DB=$(BUILD_DIR)/5_route.odb OUT_DB=$(BUILD_DIR)/6_eco_1.odb $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
-	$(call run,6_eco_2_extract,env IN_DB=$(BUILD_DIR)/6_eco_1.odb EXTRACT_STAGE=eco_2 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
-	$(call run,6_eco_2,env ECO_ROUND=2 IN_DB=$(BUILD_DIR)/6_eco_1.odb OUT_DB=$(BUILD_DIR)/6_eco_2.odb $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
-	$(call run,6_eco_3_extract,env IN_DB=$(BUILD_DIR)/6_eco_2.odb EXTRACT_STAGE=eco_3 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
-	$(call run,6_eco_3,env ECO_ROUND=3 IN_DB=$(BUILD_DIR)/6_eco_2.odb OUT_DB=$(BUILD_DIR)/6_final.odb FINAL_VIEWS=1 $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
-	$(call run,6_final_extract,env IN_DB=$(BUILD_DIR)/6_final.odb EXTRACT_STAGE=final $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
+	$(call run,6_eco_1_extract,$(call ECO_SPEF,eco_1),env IN_DB=$(BUILD_DIR)/5_route.odb EXTRACT_STAGE=eco_1 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
+	$(call run,6_eco_1,$(BUILD_DIR)/6_eco_1.odb,env ECO_ROUND=1 IN_DB=$(BUILD_DIR)/5_route.odb OUT_DB=$(BUILD_DIR)/6_eco_1.odb $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
+	$(call run,6_eco_2_extract,$(call ECO_SPEF,eco_2),env IN_DB=$(BUILD_DIR)/6_eco_1.odb EXTRACT_STAGE=eco_2 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
+	$(call run,6_eco_2,$(BUILD_DIR)/6_eco_2.odb,env ECO_ROUND=2 IN_DB=$(BUILD_DIR)/6_eco_1.odb OUT_DB=$(BUILD_DIR)/6_eco_2.odb $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
+	$(call run,6_eco_3_extract,$(call ECO_SPEF,eco_3),env IN_DB=$(BUILD_DIR)/6_eco_2.odb EXTRACT_STAGE=eco_3 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
+	$(call run,6_eco_3,$@.new $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc,env ECO_ROUND=3 IN_DB=$(BUILD_DIR)/6_eco_2.odb OUT_DB=$@.new FINAL_VIEWS=1 $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
+	$(call run,6_final_extract,$(call ECO_SPEF,final) $(BUILD_DIR)/final_typ.spef,env IN_DB=$@.new EXTRACT_STAGE=final $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
+	@mv $@.new $@
 	@cp $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/6_final.spef
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/lib/gds.py
-	$(call run,6_gds,klayout -zz -r flow/lib/gds.py)
+	$(call run,6_gds,$@,klayout -zz -r flow/lib/gds.py)
 
 layout-picture: $(BUILD_DIR)/6_final.gds
 	klayout -zz -r flow/layout_picture.py
@@ -130,11 +133,28 @@ check-insertion: $(BUILD_DIR)/6_final.odb
 	$(OPENROAD) -no_init -exit flow/check_insertion.tcl
 
 check-insertion-fails: $(BUILD_DIR)/6_final.odb
-	@mkdir -p $(LOG_DIR)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/broken
 	@if INSERTION_LIMIT=0.1 $(OPENROAD) -no_init -exit flow/check_insertion.tcl > $(LOG_DIR)/insertion_broken.log 2>&1; then \
 	  echo "check_insertion passed a 0.1 ns limit"; exit 1; fi
 	@grep -q 'FAIL insertion' $(LOG_DIR)/insertion_broken.log || { echo "check_insertion failed, but not on insertion"; exit 1; }
 	@echo "check_insertion fails on a 0.1 ns limit, as it must"
+	@for corner in slow typ fast; do ln -sf $(abspath $(BUILD_DIR))/final_$$corner.spef $(BUILD_DIR)/broken/stale_$$corner.spef; done
+	@sha256sum $(BUILD_DIR)/5_route.odb | cut -d ' ' -f 1 > $(BUILD_DIR)/broken/stale_spef.source
+	@for case in stale:'written from another database' missing:'no SPEF'; do \
+	  if INSERTION_SPEF=$(BUILD_DIR)/broken/$${case%%:*} $(OPENROAD) -no_init -exit flow/check_insertion.tcl > $(LOG_DIR)/insertion_$${case%%:*}.log 2>&1; then \
+	    echo "check_insertion passed on a $${case%%:*} SPEF"; exit 1; fi; \
+	  grep -q "^FAIL parasitics .*$${case#*:}" $(LOG_DIR)/insertion_$${case%%:*}.log || { echo "check_insertion failed, but not on the $${case%%:*} SPEF"; tail -n 5 $(LOG_DIR)/insertion_$${case%%:*}.log; exit 1; }; \
+	  echo "check_insertion fails on a $${case%%:*} SPEF, as it must"; \
+	done
+
+# A stage whose tool exits without writing its output must fail
+# (tests/cases/exit_early.tcl ends with status 0 and writes nothing).
+check-stage-fails:
+	@mkdir -p $(BUILD_DIR)/broken
+	@if flow/stage.sh exit_early $(BUILD_DIR)/broken $(BUILD_DIR)/broken/exit_early.odb -- $(OPENROAD) -no_init -exit tests/cases/exit_early.tcl > $(BUILD_DIR)/broken/exit_early.txt 2>&1; then \
+	  echo "stage.sh passed a stage that wrote no database"; exit 1; fi
+	@grep -q '^exit_early wrote no ' $(BUILD_DIR)/broken/exit_early.txt || { echo "stage.sh failed, but not on the missing database"; cat $(BUILD_DIR)/broken/exit_early.txt; exit 1; }
+	@echo "stage.sh fails a stage whose tool exits without writing its database, as it must"
 
 # The final layout against the plan: utilization of the routed standard
 # cells over the core less the macros, pins, macros, layers and chains
@@ -258,7 +278,7 @@ check-flow-fails: $(BUILD_DIR)/3_place.odb
 trial-route: $(BUILD_DIR)/3_trial_route.odb
 
 $(BUILD_DIR)/3_trial_route.odb: $(BUILD_DIR)/3_place.odb flow/lib/trial_route.tcl $(COMMON)
-	$(call run,3_trial_route,$(OPENROAD) -no_init -exit flow/lib/trial_route.tcl)
+	$(call run,3_trial_route,$@,$(OPENROAD) -no_init -exit flow/lib/trial_route.tcl)
 
 picture: $(BUILD_DIR)/3_place.odb
 	@mkdir -p $(LOG_DIR)
@@ -276,11 +296,11 @@ MODEL_FILES := rtl/interpolator_coefficients_pkg.sv model/wagtail_model_pkg.sv m
 
 ci:
 	@start=$$(date +%s); \
-	for step in ci-function ci-selftest place ci-early scan check-floorplan check-scan check-floorplan-fails check-scan-fails check-flow-fails check-verdict-fails; do \
+	for step in ci-function ci-selftest place ci-early scan check-floorplan check-scan check-floorplan-fails check-scan-fails check-flow-fails check-stage-fails check-verdict-fails; do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step; \
 	done; \
 	echo "make ci passed in $$(( $$(date +%s) - start )) s"; \
-	echo "ci: 11 passed, 0 failed"
+	echo "ci: 12 passed, 0 failed"
 
 ci-function:
 	@mkdir -p $(CI_DIR)

@@ -1,7 +1,7 @@
 # Clock insertion delay and SRAM clock lead, one openroad session per mode and corner
 
-source flow/wagtail/setup.tcl
-source flow/wagtail/clock.tcl
+source flow/lib/design.tcl
+source $design_dir/clock.tcl
 set modes {func constraints/func.sdc shift constraints/shift.sdc}
 set corners {slow typ fast}
 set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/6_final.odb"}]
@@ -12,8 +12,14 @@ set lead_min [expr {[info exists ::env(SRAM_LEAD_MIN)] ? $::env(SRAM_LEAD_MIN) :
 # With two corners loaded, OpenSTA mixes them in a generated clock's latency
 # (clk_axi read 1.30 ns at the fast corner, 0.98 alone), so each corner gets
 # a session of its own, as in signoff.
+set spef_prefix [expr {[info exists ::env(INSERTION_SPEF)] ? $::env(INSERTION_SPEF) : "$build_dir/final"}]
 if {![info exists ::env(INSERTION_SESSION)]} {
   file mkdir $reports_dir
+  if {![file exists $check_db]} {
+    puts "INSERTION CHECK FAIL: no database $check_db"
+    exit 1
+  }
+  set ::env(INSERTION_DB_HASH) [lindex [exec sha256sum $check_db] 0]
   set lines {}
   set failed 0
   foreach {mode sdc} $modes {
@@ -22,6 +28,11 @@ if {![info exists ::env(INSERTION_SESSION)]} {
       set status [catch {exec openroad -no_init -exit [info script] 2>@1} output]
       unset ::env(INSERTION_SESSION)
       set results [regexp -all -inline -line {^(?:PASS|FAIL|INFO) .*$} $output]
+      if {[llength [lsearch -all -inline $results {FAIL parasitics*}]]} {
+        lappend lines {*}$results
+        set failed 1
+        continue
+      }
       if {$status || ![llength [lsearch -all -inline -regexp $results {^(PASS|FAIL) }]]} {
         lappend lines "FAIL session $mode $corner ended without results:"
         lappend lines {*}[lrange [split [string trim $output] \n] end-9 end]
@@ -67,9 +78,11 @@ set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
 
-# Parasitics: the stage's SPEF beside a routed database, else extraction, else placement estimates
+# Parasitics: a routed database is timed on the ECO stage's SPEF of its
+# corner, and only when the hash recorded beside it (flow/lib/extract.tcl) is
+# that of the database; a missing or foreign SPEF fails the check. A database
+# without wires is timed on placement estimates.
 set block [ord::get_db_block]
-set spef [file rootname $check_db].spef
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -77,13 +90,26 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed && [file exists $spef] && [file mtime $spef] >= [file mtime $check_db]} {
+if {$routed} {
+  set spef ${spef_prefix}_$corner.spef
+  set source ${spef_prefix}_spef.source
+  if {![file exists $spef]} {
+    puts "FAIL parasitics $mode $corner: no SPEF $spef"
+    exit 1
+  }
+  if {![file exists $source]} {
+    puts "FAIL parasitics $mode $corner: no record $source of the database that $spef was extracted from"
+    exit 1
+  }
+  set handle [open $source]
+  set recorded [string trim [read $handle]]
+  close $handle
+  if {$recorded ne $::env(INSERTION_DB_HASH)} {
+    puts "FAIL parasitics $mode $corner: $spef was written from another database (hash $recorded, $check_db has $::env(INSERTION_DB_HASH))"
+    exit 1
+  }
   read_spef $spef
-  set parasitics "SPEF"
-} elseif {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set parasitics "extracted"
+  set parasitics "SPEF [file tail $spef]"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"

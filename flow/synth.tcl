@@ -1,7 +1,7 @@
 # Synthesis of the block to the kit's slow corner
 
 yosys -import
-source flow/wagtail/setup.tcl
+source flow/lib/design.tcl
 
 set netlist $build_dir/1_synth.v
 set cell_lib [lindex [corner_libs slow] 0]

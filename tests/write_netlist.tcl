@@ -1,6 +1,6 @@
 # Writes the Verilog netlist of a database for the simulation checks
 
-source flow/wagtail/setup.tcl
+source flow/lib/design.tcl
 foreach name {NETLIST_DB NETLIST_OUT} {
   if {![info exists ::env($name)]} {
     puts "write_netlist: $name is not set"

@@ -1,7 +1,8 @@
 # Session set-up, checks and reports shared by the openroad stages
 
-source flow/wagtail/setup.tcl
+source flow/lib/design.tcl
 source flow/lib/units.tcl
+source flow/wagtail/channels.tcl
 set_thread_count $thread_count
 file mkdir $reports_dir
 

@@ -1,7 +1,7 @@
 # Clock tree stage: tree, gate and SRAM latencies, port budgets and repair after the tree
 
 source flow/lib/common.tcl
-source flow/wagtail/clock.tcl
+source $design_dir/clock.tcl
 source /opt/signoff/sdc.tcl
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
@@ -337,7 +337,7 @@ lappend report_lines {*}[sram_leads]
 
 # Legalization of the tree
 global_connect
-detailed_placement
+legalize
 refresh_timing
 
 # Port budgets
@@ -362,7 +362,7 @@ set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # Legalization
-detailed_placement
+legalize
 optimize_mirroring
 estimate_parasitics -placement
 

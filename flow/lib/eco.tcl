@@ -3,7 +3,7 @@
 # second sizes what the first left, and the third mends hold.
 
 source flow/lib/common.tcl
-source flow/wagtail/clock.tcl
+source $design_dir/clock.tcl
 source flow/lib/routing.tcl
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
@@ -199,7 +199,7 @@ if {$round == 2} {
 # ns in run 015's first pass.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 report_timing eco_${round}_repair
-detailed_placement
+legalize
 check_legal eco_$round
 set pins_after [net_pins]
 set changed 0

@@ -1,7 +1,7 @@
 # Parasitics of a routed database at the slow and fast corners, extracted as sign-off extracts them, and its timing
 
 source flow/lib/common.tcl
-source flow/wagtail/clock.tcl
+source $design_dir/clock.tcl
 source flow/lib/routing.tcl
 set stage $::env(EXTRACT_STAGE)
 read_views
@@ -19,12 +19,23 @@ set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pa
 foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
+# The final stage's extraction also gives the typical corner (factor 1) for
+# the hand-off views and the insertion check. A file beside the SPEF records
+# the hash of the database that it was extracted from, so that a reader can
+# refuse a SPEF of another database.
 define_process_corner -ext_model_index 0 X
-foreach {corner factor} {slow 1.12 fast 0.88} {
+set factors {slow 1.12 fast 0.88}
+if {$stage eq "final"} {
+  set factors {slow 1.12 typ 1.0 fast 0.88}
+}
+foreach {corner factor} $factors {
   extract_parasitics -ext_model_file $rcx_rules
   adjust_rc -cc_factor $factor -gndc_factor $factor
   write_spef $build_dir/${stage}_$corner.spef
 }
+set handle [open $build_dir/${stage}_spef.source w]
+puts $handle [lindex [exec sha256sum $::env(IN_DB)] 0]
+close $handle
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/${stage}_$corner.spef
 }

@@ -13,7 +13,7 @@ remove_buffers
 # scan_replace crashes on this kit once the power grid exists, so it runs first.
 scan_replace
 
-source flow/wagtail/floorplan.tcl
+source $design_dir/floorplan.tcl
 layer_settings
 
 # Ties

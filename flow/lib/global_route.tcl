@@ -1,7 +1,7 @@
 # Global-route stage: global route and repair on its parasitics, written as 5_1_grt.odb
 
 source flow/lib/common.tcl
-source flow/wagtail/clock.tcl
+source $design_dir/clock.tcl
 source flow/lib/routing.tcl
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
@@ -39,7 +39,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-detailed_placement
+legalize
 check_legal route_repair
 tee -variable route_log "global_route -end_incremental -verbose -congestion_report_file $reports_dir/route_congestion_repair.rpt"
 set overflow [route_overflow $route_log]

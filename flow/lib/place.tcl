@@ -1,7 +1,6 @@
 # Placement stage: global placement, repair and legalization
 
 source flow/lib/common.tcl
-source flow/wagtail/channels.tcl
 read_views
 read_db $build_dir/2_floorplan.odb
 read_constraints
@@ -38,7 +37,7 @@ repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 global_connect
 
 # Legalization
-detailed_placement
+legalize
 optimize_mirroring
 estimate_parasitics -placement
 

@@ -1,7 +1,7 @@
 # Routing stage: antennas, fill, detailed route and the final views, from 5_1_grt.odb
 
 source flow/lib/common.tcl
-source flow/wagtail/clock.tcl
+source $design_dir/clock.tcl
 source flow/lib/routing.tcl
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)

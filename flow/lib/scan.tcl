@@ -433,7 +433,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # Checks

@@ -20,13 +20,14 @@ proc channel_box {macro} {
 # cells crowd the channel, and legalization moved one register 4.5 rows
 # beyond a margin of 4 rows, so the margin is 8 rows.
 proc pull_into_channels {} {
+  set moved [move_into_channels [served_channels]]
+  puts "[llength $moved] of [dict size [served_channels]] registers at the macros' pins moved into their channels"
+}
+
+# Each register at a macro pin with the union of the channels that it serves
+proc served_channels {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set site [[lindex [$block getRows] 0] getSite]
-  set margin_x [expr {round(30 * $dbu)}]
-  set margin_y [expr {8 * [$site getHeight]}]
-
-  # Channels that each register serves
   set served [dict create]
   foreach macro [block_instances] {
     set box [lmap value [channel_box $macro] { expr {round($value * $dbu)} }]
@@ -39,22 +40,95 @@ proc pull_into_channels {} {
       }
     }
   }
-
-  set moved 0
+  set union [dict create]
   dict for {name channels} $served {
     set boxes [dict values $channels]
-    set x0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] + $margin_x}]
-    set y0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] + $margin_y}]
-    set x1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]] - $margin_x}]
-    set y1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]] - $margin_y}]
+    dict set union $name [list \
+      [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] \
+      [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] \
+      [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]] \
+      [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]]
+  }
+  return $union
+}
+
+# Moves every register whose centre lies outside its channel to the nearest
+# place a margin inside it, and returns the names of those moved.
+proc move_into_channels {served {only {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site [[lindex [$block getRows] 0] getSite]
+  set margin_x [expr {round(30 * $dbu)}]
+  set margin_y [expr {8 * [$site getHeight]}]
+  set moved {}
+  dict for {name box} $served {
+    if {[llength $only] && $name ni $only} {
+      continue
+    }
+    lassign $box c0 c1 c2 c3
+    set x0 [expr {$c0 + $margin_x}]
+    set y0 [expr {$c1 + $margin_y}]
+    set x1 [expr {$c2 - $margin_x}]
+    set y1 [expr {$c3 - $margin_y}]
     set inst [$block findInst $name]
-    set box [$inst getBBox]
-    set x [expr {min(max([$box xMin], $x0), $x1 - [$box getDX])}]
-    set y [expr {min(max([$box yMin], $y0), $y1 - [$box getDY])}]
-    if {$x != [$box xMin] || $y != [$box yMin]} {
+    set bbox [$inst getBBox]
+    set x [expr {min(max([$bbox xMin], $x0), $x1 - [$bbox getDX])}]
+    set y [expr {min(max([$bbox yMin], $y0), $y1 - [$bbox getDY])}]
+    if {$x != [$bbox xMin] || $y != [$bbox yMin]} {
       $inst setLocation $x $y
-      incr moved
+      lappend moved $name
     }
   }
-  puts "$moved of [dict size $served] registers at the single-port macros' pins moved into their channels"
+  return $moved
+}
+
+# Registers whose centre lies outside their channel, by the floorplan
+# check's rule (flow/check_floorplan.tcl, register channels)
+proc channel_astray {served} {
+  set block [ord::get_db_block]
+  set astray {}
+  dict for {name box} $served {
+    lassign $box c0 c1 c2 c3
+    set bbox [[$block findInst $name] getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    if {$x < $c0 || $x > $c2 || $y < $c1 || $y > $c3} {
+      lappend astray $name
+    }
+  }
+  return $astray
+}
+
+# Legalization that keeps the registers at the macro pins in their channels.
+# detailed_placement moves cells to the nearest free site, and where the
+# band's cells fill a channel it pushed a register out of it: in run 015,
+# u_align_buffer.first_write_data[4] ended 9 um west of u_align_first. So
+# after each legalization every register outside its channel goes back to a
+# place a margin inside it, every other cell is locked, and a second
+# legalization settles only the moved registers on the nearest free sites.
+proc legalize {} {
+  detailed_placement
+  set served [served_channels]
+  for {set round 1} {$round <= 3} {incr round} {
+    set astray [channel_astray $served]
+    if {![llength $astray]} {
+      puts "legalize: all [dict size $served] registers at the macros' pins lie in their channels"
+      return
+    }
+    puts "legalize: [llength $astray] registers pushed out of their channels: [lrange $astray 0 3]"
+    move_into_channels $served $astray
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $astray} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set astray [channel_astray $served]
+  puts "legalize: [llength $astray] registers still outside their channels: [lrange $astray 0 3]"
 }

@@ -1,6 +1,7 @@
 # Wagtail block settings, read by yosys and openroad
 
 set design_top wagtail
+set design_dir flow/wagtail
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/wagtail"}]
 set reports_dir $build_dir/reports
 set thread_count 8
@@ -44,13 +45,12 @@ set tie_low {sg13g2_tielo L_LO}
 set min_buffer {sg13g2_buf_1 A X}
 
 # Floorplan
-# The outline follows the routed standard-cell area. The L = 7 placement on the
-# planned core held 849,506 um2 of cells (813,539 after scan swap and ties,
-# 35,967 of placement repair). The clock tree, hold buffers and repair after
-# the tree and routing add 15 to 20 % on this kit, of which we take 15 % over
-# the placed area, or 20 % over the floorplan's: 849,506 x 1.15 = 976,900.
-# Revise it from the measured routed area at RTL freeze.
-set routed_cell_area 977000
+# The outline follows the routed standard-cell area of the frozen RTL: run 015
+# routed 918,890 um2 (run 013 919,992), fill aside, so 920,000 um2 is taken.
+# At 48 % with a 3:2 die and a 30.24 um margin this gives the frozen outline,
+# core 2,045.28 x 1,345.68 um and die 2,105.76 x 1,406.16 um, which the
+# specification's limits now hold (die_area_um2).
+set routed_cell_area 920000
 set core_margin 30
 set die_aspect 1.5
 set macro_halo 4.8
