@@ -37,7 +37,7 @@ ECO_INPUTS := $(BUILD_DIR)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flo
 .PHONY: all synth floorplan place trial-route picture check-floorplan check-floorplan-fails check-flow-fails FORCE
 .PHONY: ci ci-function ci-selftest ci-early check-verdict-fails scan check-scan check-scan-fails
 .PHONY: cts route eco gds layout-picture check-insertion check-insertion-fails check-route-fails
-.PHONY: check-final check-final-fails check-gds check-gds-fails check-scan-final check-stage-fails signoff
+.PHONY: check-utilization-fails check-final check-final-fails check-gds check-gds-fails check-scan-final check-stage-fails signoff
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -161,7 +161,7 @@ check-stage-fails:
 # (check_floorplan.tcl on 6_final.odb), and no TopMetal2 shape in the GDS.
 check-final: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(LOG_DIR)
-	@CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_final.log 2>&1 || \
+	@CHECK_DB=$(BUILD_DIR)/6_final.odb UTILIZATION_BAND=0.5 $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_final.log 2>&1 || \
 	  { grep -E '^(FAIL|OPEN|CHECK)|rror' $(LOG_DIR)/check_final.log | cut -c 1-240; exit 1; }
 	@grep -E '^(FAIL|OPEN|CHECK)|^PASS utilization' $(LOG_DIR)/check_final.log | cut -c 1-240
 	@$(MAKE) --no-print-directory check-gds
@@ -178,7 +178,15 @@ check-gds-fails: $(BUILD_DIR)/6_final.gds
 	@grep -q '^FAIL layers/TopMetal2 1 shapes' $(LOG_DIR)/check_gds_broken.log || { echo "check_gds failed, but not on TopMetal2"; cat $(LOG_DIR)/check_gds_broken.log; exit 1; }
 	@echo "check_gds fails on a GDS with a TopMetal2 box, as it must"
 
-check-final-fails: check-gds-fails check-insertion-fails
+# The routed utilization must fail against the shrunk revision's 55 %.
+check-utilization-fails: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(LOG_DIR)
+	@if CHECK_DB=$(BUILD_DIR)/6_final.odb UTILIZATION_BAND=0.5 UTILIZATION_LIMIT=55 $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_final_band.log 2>&1 || \
+	    ! grep -q '^FAIL utilization' $(LOG_DIR)/check_final_band.log; then \
+	  echo "check_floorplan did not fail the routed utilization against 55 +/- 0.5 %"; exit 1; fi
+	@echo "check_floorplan fails the routed utilization against 55 +/- 0.5 %, as it must"
+
+check-final-fails: check-gds-fails check-insertion-fails check-utilization-fails
 
 # Every result from the RTL to the GDS, the whole sign-off, and the project's
 # own checks of what sign-off does not measure. Each part runs even when an

@@ -287,10 +287,20 @@ set utilization [expr {100.0 * $cell_area / $free_area}]
 if {[info exists ::env(UTILIZATION_LIMIT)]} {
   set utilization_limit $::env(UTILIZATION_LIMIT)
 }
-item [expr {$utilization <= $utilization_limit}] utilization "[format %.1f $utilization] % of [format %.0f $free_area] um2, at most $utilization_limit %"
+# On the routed database the plan's figure must be met, not only bounded
+if {[info exists ::env(UTILIZATION_BAND)]} {
+  set low [expr {$utilization_limit - $::env(UTILIZATION_BAND)}]
+  item [expr {$utilization <= $utilization_limit + $::env(UTILIZATION_BAND) && $utilization >= $low}] utilization \
+    "[format %.1f $utilization] % of [format %.0f $free_area] um2, wanted $utilization_limit +/- $::env(UTILIZATION_BAND) %"
+} else {
+  item [expr {$utilization <= $utilization_limit}] utilization "[format %.1f $utilization] % of [format %.0f $free_area] um2, at most $utilization_limit %"
+}
 
 # Pins
-set ceiling [expr {$core_top - $sp_height - [shrink_depth] - $register_channel}]
+# West and east pins stay below the shrunk revision's u_align_second and north channel
+set shrink [expr {$flow_design eq "wagtail_shrink" ? 0.0 : [shrink_depth]}]
+lassign [macro_box *u_align_second.*] - second_bottom - -
+set ceiling [expr {min($second_bottom, $core_top - $sp_height - $register_channel) - $shrink}]
 set north_order {}
 set misplaced {}
 foreach term [$block getBTerms] {

@@ -193,7 +193,10 @@ proc macro_problems {} {
   return $problems
 }
 
-# The shrunk revision moves the north edge down by this much.
+# The shrunk revision moves the north edge down by this much: one eighth of
+# the placeable area over the core's width, rounded up to whole rows that
+# are also whole tracks (3.78 um), so that the neighbour gets at least its
+# eighth and the outline stays on both grids.
 proc shrink_depth {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -203,7 +206,16 @@ proc shrink_depth {} {
     set master [$inst getMaster]
     set free [expr {$free - double([$master getWidth]) * [$master getHeight]}]
   }
-  return [expr {$free * $::shrink_share / [$core dx] / $dbu}]
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  set track [expr {round($::track_pitch_y * $dbu)}]
+  set a $row
+  set b $track
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  set step [expr {$row / $a * $track}]
+  set depth [expr {$free * $::shrink_share / [$core dx]}]
+  return [expr {int(ceil($depth / $step - 1e-9)) * $step / double($dbu)}]
 }
 
 # Supplies

@@ -204,12 +204,15 @@ foreach inst $band_members {
 puts [format "band fence: %d cells, %.0f um2, x %.2f to %.2f, y %.2f to %.2f" [llength $band_members] $band_area $band_left $core_right $band_low $band_high]
 
 # Pins
-# The streams enter and leave in the band between the align buffers, below
-# the north strip's register channel of the shrunk revision. The lag outputs
-# leave through the north gap in order, and every other port through the
-# south gap.
+# The streams enter and leave in the band between the align buffers as the
+# shrunk revision places them, where u_align_second and the north strip's
+# register channel sit lower by the shrink depth, so that no west or east
+# pin lies beside a macro in either revision. The lag outputs leave through
+# the north gap in order, and every other port through the south gap.
+set shrink [shrink_depth]
 set band_bottom [expr {$first_y + $tp_height + 10.0}]
-set band_top [expr {min($second_y, $core_top - $sp_height - [shrink_depth] - $register_channel) - 10.0}]
+set band_top [expr {min($second_y, $core_top - $sp_height - $register_channel) - $shrink - 10.0}]
+puts [format "pins: west and east between y %.2f and %.2f, shrink depth %.2f um" $band_bottom $band_top $shrink]
 set north_pins [get_ports {dp_valid dp_weak dp_line[*] dp_segment[*] dp_lag[*] dp_quality[*]}]
 set west_pins [get_ports {bf_*}]
 set east_pins [get_ports {hf_*}]
