@@ -36,7 +36,7 @@ ECO_INPUTS := $(BUILD_DIR)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flo
 
 .PHONY: all synth floorplan place trial-route picture check-floorplan check-floorplan-fails check-flow-fails FORCE
 .PHONY: ci ci-function ci-selftest ci-early check-verdict-fails scan check-scan check-scan-fails
-.PHONY: cts route eco gds layout-picture check-insertion check-insertion-fails check-route-fails
+.PHONY: shrink cts route eco gds layout-picture check-insertion check-insertion-fails check-route-fails
 .PHONY: check-utilization-fails check-final check-final-fails check-gds check-gds-fails check-scan-final check-stage-fails signoff
 all: place
 
@@ -64,11 +64,27 @@ define run
 @flow/stage.sh $(1) $(LOG_DIR) $(2) -- $(3)
 endef
 
+ifeq ($(DESIGN),wagtail_shrink)
+# The shrunk revision starts from the base's synthesized netlist and takes
+# the base floorplan's pins.
+BASE_DIR ?= build/wagtail
+FLOORPLAN_INPUTS += $(BUILD_DIR)/base_pins.txt flow/wagtail_shrink/pins.tcl
+
+$(BUILD_DIR)/1_synth.v: $(BASE_DIR)/1_synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD_DIR)/base_pins.txt: $(BASE_DIR)/2_floorplan.odb flow/lib/write_pins.tcl
+	$(call run,base_pins,$@,env PIN_DB=$< PIN_FILE=$@ $(OPENROAD) -no_init -exit flow/lib/write_pins.tcl)
+
+$(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/base_pins.txt
+else
 $(BUILD_DIR)/1_synth.stamp: FORCE
 	$(call stamp,$(YOSYS) -V,$(SYNTH_INPUTS))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	$(call run,1_synth,$@,$(YOSYS) -c flow/synth.tcl)
+endif
 
 $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
 	$(call stamp,$(OPENROAD) -version,$(FLOORPLAN_INPUTS))
@@ -126,6 +142,12 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/lib/gds.py
 
 layout-picture: $(BUILD_DIR)/6_final.gds
 	klayout -zz -r flow/layout_picture.py
+
+# The shrunk revision, from the base's netlist and floorplan pins
+SHRINK_DIR ?= build/wagtail_shrink
+shrink:
+	@$(MAKE) --no-print-directory DESIGN=wagtail BUILD_DIR=build/wagtail floorplan
+	@$(MAKE) --no-print-directory DESIGN=wagtail_shrink BUILD_DIR=$(SHRINK_DIR) BASE_DIR=build/wagtail gds
 
 # Insertion delay at every corner and mode against 3.0 ns, and SRAM clocks
 # no later than their capture banks; a limit of 0.1 ns must fail.

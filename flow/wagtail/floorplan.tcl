@@ -57,7 +57,7 @@ set macro_area 0.0
 foreach inst [block_instances] {
   set macro_area [expr {$macro_area + [::tcl::mathop::* {*}[master_size [[$inst getMaster] getName]]]}]
 }
-set core_total [expr {$routed_cell_area * 100.0 / $utilization_limit + $macro_area}]
+set core_total [expr {$routed_cell_area * 100.0 / $outline_utilization + $macro_area}]
 set linear [expr {2 * $core_margin * ($die_aspect - 1)}]
 set core_height [expr {(sqrt($linear * $linear + 4 * $die_aspect * $core_total) - $linear) / (2 * $die_aspect)}]
 set core_width [expr {$core_total / $core_height}]
@@ -70,6 +70,17 @@ set corner_step [lcm $step_x $step_y]
 set margin [expr {int(ceil($core_margin * $dbu / double($corner_step))) * $corner_step}]
 set width [expr {int(ceil($core_width * $dbu / double($step_x))) * $step_x}]
 set height [expr {int(ceil($core_height * $dbu / double($step_y))) * $step_y}]
+
+# Shrunk revision
+# The north edge comes down by one eighth of the base's placeable area over
+# the core's width, in whole steps of the row and track grids (shrink_depth
+# in flow/lib/common.tcl gives the same figure from a database).
+if {$shrink_revision} {
+  set free [expr {double($width) * $height - $macro_area * $dbu * $dbu}]
+  set depth [expr {int(ceil($free * $shrink_share / $width / $step_y - 1e-9)) * $step_y}]
+  set height [expr {$height - $depth}]
+  puts [format "shrunk revision: north edge %.2f um lower" [expr {$depth / double($dbu)}]]
+}
 set die_area [lmap value [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] { expr {$value / double($dbu)} }]
 set core_area [lmap value [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]] { expr {$value / double($dbu)} }]
 puts [format "outline: core %.2f x %.2f um for %.0f um2 of routed cells, die %.2f x %.2f um" \
@@ -209,18 +220,21 @@ puts [format "band fence: %d cells, %.0f um2, x %.2f to %.2f, y %.2f to %.2f" [l
 # register channel sit lower by the shrink depth, so that no west or east
 # pin lies beside a macro in either revision. The lag outputs leave through
 # the north gap in order, and every other port through the south gap.
-set shrink [shrink_depth]
-set band_bottom [expr {$first_y + $tp_height + 10.0}]
-set band_top [expr {min($second_y, $core_top - $sp_height - $register_channel) - $shrink - 10.0}]
-puts [format "pins: west and east between y %.2f and %.2f, shrink depth %.2f um" $band_bottom $band_top $shrink]
-set north_pins [get_ports {dp_valid dp_weak dp_line[*] dp_segment[*] dp_lag[*] dp_quality[*]}]
-set west_pins [get_ports {bf_*}]
-set east_pins [get_ports {hf_*}]
-set south_pins {}
-foreach port [get_ports *] {
-  if {![regexp {^(bf|hf|dp)_} [get_name $port]]} {
-    lappend south_pins $port
-  }
+if {$shrink_revision} {
+  source $design_dir/pins.tcl
+} else {
+  set shrink [shrink_depth]
+  set band_bottom [expr {$first_y + $tp_height + 10.0}]
+  set band_top [expr {min($second_y, $core_top - $sp_height - $register_channel) - $shrink - 10.0}]
+  puts [format "pins: west and east between y %.2f and %.2f, shrink depth %.2f um" $band_bottom $band_top $shrink]
+  set north_pins [get_ports {dp_valid dp_weak dp_line[*] dp_segment[*] dp_lag[*] dp_quality[*]}]
+  set west_pins [get_ports {bf_*}]
+  set east_pins [get_ports {hf_*}]
+  set south_pins {}
+  foreach port [get_ports *] {
+    if {![regexp {^(bf|hf|dp)_} [get_name $port]]} {
+      lappend south_pins $port
+    }
 }
 set_io_pin_constraint -pin_names $west_pins -region left:$band_bottom-$band_top
 set_io_pin_constraint -pin_names $east_pins -region right:$band_bottom-$band_top
@@ -228,6 +242,7 @@ set_io_pin_constraint -pin_names $north_pins -region top:[expr {[lindex $north_g
 set_io_pin_constraint -pin_names $north_pins -group -order
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {[lindex $south_gap_box 0] + 2.0}]-[expr {[lindex $south_gap_box 2] - 2.0}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
+}
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -60,6 +60,8 @@ set register_channel 80
 # The shrunk revision gives up this share of the placeable area at the north edge.
 set shrink_share 0.125
 set utilization_limit 48
+set outline_utilization 48
+set shrink_revision 0
 
 # The interpolator and combiner are fenced into the band at this density. At
 # 0.5 the band reached 320 um west of the align buffers, split the correlator

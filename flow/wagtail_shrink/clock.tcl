@@ -1,0 +1,3 @@
+# Wagtail shrunk revision clock tree settings: the base's
+
+source flow/wagtail/clock.tcl
