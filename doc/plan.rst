@@ -268,7 +268,68 @@ The static IR drop limit is 3% per rail. In the chip our drop adds to the chip g
 Shrunk revision
 ---------------
 
-The Doppler processor to our north takes a strip of our outline once the base closes. The north edge moves south until the placeable area shrinks by one eighth, which brings utilization from 48% to 55%. At the planned core that is 1,437,500 / 8 / 1,860 = 97 um, and at the trial core the flow works it out as 122.3 um. The north strip and the ``dp_`` pins move down with the edge in the same order, and every west, east and south pin keeps its coordinates. The synthesized netlist is reused unchanged, and placement, scan stitching, clock tree and routing are redone. Equivalence with the base netlist is proved in functional mode with ``scan_en`` and ``test_mode`` held at 0, because restitched scan chains differ by design. The shrunk revision has its own outline and utilization checks, with the same timing and power limits.
+The Doppler processor to our north takes a strip of our outline once the base closes, and we deliver both revisions. The shrunk revision ``wagtail_shrink`` is the same frozen netlist on a lower outline. Placement, scan stitching, clock tree, routing and ECO are redone, and the pins stay where the base has them.
+
+Outline
+~~~~~~~
+
+The north edge moves south until the placeable area (core less macros) shrinks by one eighth of the base's. On the frozen outline that is::
+
+   base placeable   2,045.28 x 1,345.68 - 830,300   = 1,921,992 um2
+   one eighth                                      =   240,249 um2
+   depth            240,249 / 2,045.28             =    117.46 um
+
+The outline stays on the row and track grid, whose common step is 3.78 um (one row, nine Metal3 tracks), so the depth rounds up to 32 rows, 120.96 um, and the neighbour gets slightly more than its eighth. The flow derives the figure in one place (``shrink_depth`` in flow/lib/common.tcl, and the same sum in the floorplan script).
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Base
+     - Shrunk
+   * - Core
+     - 2,045.28 x 1,345.68 um
+     - 2,045.28 x 1,224.72 um
+   * - Die
+     - 2,105.76 x 1,406.16 um
+     - 2,105.76 x 1,285.20 um
+   * - Die area
+     - 2,961,036 um2
+     - 2,706,324 um2
+   * - Placeable area
+     - 1,921,992 um2
+     - 1,674,595 um2
+   * - Utilization at 920,000 um2
+     - 47.9%
+     - 54.9%
+
+The core margin, the width and the south edge do not change, so the die is no longer 3:2 (1.64 to 1). The requirements hold the base to 3:2 and only move the north edge of the shrunk one.
+
+North strip and pins
+~~~~~~~~~~~~~~~~~~~~
+
+The north strip stays flush with the north core edge, so it moves 120.96 um south with it (its macros now lie between y 1,063.62 and 1,254.96 um), keeps its x positions and R0, and its 80 um register channel moves with it. The ``dp_`` pins stay in the strip's 40 um centre gap on the north edge, at the base's x, in the base's order, on the same layer, 120.96 um lower.
+
+Every west, east and south pin keeps the base's coordinates exactly. The base floorplan places the west and east pins between y 453.57 and 831.68 um, which ends 10 um below the position of ``u_align_second`` in the shrunk revision, so that no pin stands beside a macro in either outline. The shrunk floorplan does not run the pin placer. It places every pin from the base floorplan's pin list (flow/lib/write_pins.tcl) with ``place_pin``, each ``dp_`` pin lowered by the depth. A script compares the two revisions' final databases and fails on any other difference. On the first trial floorplan all 187 signal pins matched.
+
+Middle band and two-port macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The middle band, between the two register channels, loses the same 120.96 um, from 803.0 to 682.0 um. ``u_align_first`` stays where it is (y 306.60 to 443.57 um, MX), and ``u_align_second`` moves down with the north channel (y 841.68 to 978.65 um, R0), so the gap between their pin edges closes from 519.1 to 398.1 um. The band fence for the interpolator and combiner then spans y 449.82 to 835.38 um, and at the same density of 0.6 it reaches further west, to x 886.56 um instead of 1,170.24 um (1,189 um wide instead of 905).
+
+So the band's longest nets grow by about 285 um in x while the north SRAMs come 121 um closer to the south ones. The centre loop (132 cycles) and the SRAM read paths are register to register within one cycle, so the distances change only wire delay. The north strip's read data reach the correlator over 121 um less wire, and the interpolator's west end is about 285 um further from the align buffers' pins. The revision's first global route shows whether those paths still meet the cycle.
+
+Grid and routing
+~~~~~~~~~~~~~~~~
+
+The power grid is built by the same script on the lower core. The TopMetal1 straps keep their x positions (every 75.6 um from the core's west edge) and lose 120.96 um of length, the ring follows the core, and the Metal5 straps over the SRAMs move with the north strip. The static drop should stay near the base's, because the straps are fed along their length by the chip's TopMetal2. At 54.9% the routing demand rises by about an eighth for the same nets, so global route is judged for overflow before detailed routing.
+
+Budgets and checks
+~~~~~~~~~~~~~~~~~~
+
+Port budgets, clocks, corners, insertion delay and every limit are the base's, since signoff/wagtail_shrink.toml includes the same limits file. The revision adds its own goal on the die area (2,706,324 um2), and the project's floorplan check holds it to 55% utilization by the definition above, with the base's keep-outs, channels, macro orientations and layers.
+
+The configuration's ``[frozen]`` table starts from the base's final database and keeps the ports and the pins (shapes, edge and order), the ``dp_`` pins excepted from the shapes because they move with the edge. Its other items do not apply between revisions: ``netlist``, ``logic`` and ``clock_tree`` differ because scan stitching, the clock tree and timing repair are redone on the new placement, ``placement`` and ``base_layers`` because every cell moves, and ``outline`` because the outline is what changes. Equivalence covers the function instead: sign-off proves the shrunk revision's final netlist against the base's synthesized netlist, the same file, in functional mode with ``scan_en`` and ``test_mode`` held at 0, because restitched scan chains differ by design.
 
 Routing and ECO
 ---------------
