@@ -210,19 +210,31 @@ check-utilization-fails: $(BUILD_DIR)/6_final.odb
 
 check-final-fails: check-gds-fails check-insertion-fails check-utilization-fails
 
-# Every result from the RTL to the GDS, the whole sign-off, and the project's
-# own checks of what sign-off does not measure. Each part runs even when an
-# earlier one fails, and the target fails if any did.
-SIGNOFF_DIR ?= build/signoff/wagtail
-SIGNOFF_JOBS ?= 8
+# Both revisions from the RTL to the GDS, their hand-off views, the whole
+# sign-off of each and the project's own checks of what sign-off does not
+# measure. After the base floorplan the two revisions build and sign off side
+# by side, each with its log in build/signoff_<revision>.log. Each part runs
+# even when an earlier one fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD_DIR)/6_final.gds
+REVISION_STEPS := check-scan-final check-insertion check-final check-final-fails layout-picture views check-views check-views-fails
+signoff:
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory DESIGN=wagtail BUILD_DIR=build/wagtail floorplan || exit 1; \
+	$(MAKE) --no-print-directory DESIGN=wagtail BUILD_DIR=build/wagtail signoff-revision > build/signoff_wagtail.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory DESIGN=wagtail_shrink BUILD_DIR=$(SHRINK_DIR) BASE_DIR=build/wagtail signoff-revision > build/signoff_wagtail_shrink.log 2>&1 & shrunk=$$!; \
+	wait $$base || status=1; wait $$shrunk || status=1; \
+	for revision in wagtail wagtail_shrink; do echo "== $$revision"; grep -E '^(==|.* failed$$|FAIL|OPEN|ERROR|SIGNOFF) ' build/signoff_$$revision.log; done; \
+	echo "== pins"; $(MAKE) --no-print-directory check-pins check-pins-fails || status=1; \
+	exit $$status
+
+signoff-revision: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(LOG_DIR); status=0; \
-	for step in check-scan-final check-insertion check-final check-final-fails; do \
+	for step in $(REVISION_STEPS); do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
 	done; \
 	echo "== signoff run"; \
-	$(SIGNOFF) run signoff/wagtail.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.txt 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) > $(LOG_DIR)/signoff.txt 2>&1 || status=1; \
 	grep -E '^(FAIL|OPEN|ERROR|SIGNOFF) ' $(LOG_DIR)/signoff.txt || tail -n 30 $(LOG_DIR)/signoff.txt; \
 	exit $$status
 

@@ -45,7 +45,29 @@ lassign [box_um $die] die_left die_bottom die_right die_top
 set die_width [expr {$die_right - $die_left}]
 set die_height [expr {$die_top - $die_bottom}]
 set aspect [expr {$die_width / $die_height}]
-item [expr {abs($aspect - $die_aspect) <= 0.01}] outline/aspect "die [format %.2f $die_width] x [format %.2f $die_height] um, [format %.3f $aspect] to 1, wanted $die_aspect"
+if {$shrink_revision} {
+  # The shrunk die is the base's, less the fewest whole 3.78 um steps at the
+  # north edge that take at least one eighth of the base's placeable area.
+  set handle [open $base_pins]
+  regexp {^die (\d+) (\d+) (\d+) (\d+)$} [gets $handle] -> - - base_right base_top
+  close $handle
+  set base_width [um $base_right]
+  set base_height [um $base_top]
+  set macros 0.0
+  foreach inst [block_instances] {
+    set macros [expr {$macros + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+  }
+  set core_width [expr {$core_right - $core_left}]
+  set margin_height [expr {$die_height - ($core_top - $core_bottom)}]
+  set base_free [expr {$core_width * ($base_height - $margin_height) - $macros}]
+  set free [expr {$core_width * ($core_top - $core_bottom) - $macros}]
+  set share [expr {1.0 - $free / $base_free}]
+  set step [expr {3.78 * $core_width / $base_free}]
+  item [expr {abs($die_width - $base_width) < 0.001 && $share >= $shrink_share && $share < $shrink_share + $step}] outline/shrink \
+    "die [format %.2f $die_width] x [format %.2f $die_height] um, [format %.2f [expr {$base_height - $die_height}]] um below the base's [format %.2f $base_width] x [format %.2f $base_height], placeable area [format %.2f [expr {100 * $share}]] % smaller, wanted at least [expr {100 * $shrink_share}] % and under one more step"
+} else {
+  item [expr {abs($aspect - $die_aspect) <= 0.01}] outline/aspect "die [format %.2f $die_width] x [format %.2f $die_height] um, [format %.3f $aspect] to 1, wanted $die_aspect"
+}
 set margins [list [expr {$core_left - $die_left}] [expr {$core_bottom - $die_bottom}] [expr {$die_right - $core_right}] [expr {$die_top - $core_top}]]
 set margin_low [tcl::mathfunc::min {*}$margins]
 item [expr {$margin_low >= $core_margin}] outline/margin "core margin [format %.2f $margin_low] um at least, planned $core_margin um"

@@ -194,17 +194,23 @@ proc macro_problems {} {
 }
 
 # The shrunk revision moves the north edge down by this much: one eighth of
-# the placeable area over the core's width, rounded up to whole rows that
-# are also whole tracks (3.78 um), so that the neighbour gets at least its
-# eighth and the outline stays on both grids.
+# the placeable area over the core's width, rounded up to whole steps of the
+# row and track grids (3.78 um), so that the neighbour gets at least its
+# eighth and the outline stays on both grids. All figures in database units.
+proc shrink_step {width height macro_area step} {
+  set free [expr {double($width) * $height - $macro_area}]
+  return [expr {int(ceil($free * $::shrink_share / $width / $step - 1e-9)) * $step}]
+}
+
+# The same, in um, from a database with its rows and macros
 proc shrink_depth {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set free [expr {double([$core dx]) * [$core dy]}]
+  set macro_area 0.0
   foreach inst [block_instances] {
     set master [$inst getMaster]
-    set free [expr {$free - double([$master getWidth]) * [$master getHeight]}]
+    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight]}]
   }
   set row [[[lindex [$block getRows] 0] getSite] getHeight]
   set track [expr {round($::track_pitch_y * $dbu)}]
@@ -214,8 +220,7 @@ proc shrink_depth {} {
     lassign [list $b [expr {$a % $b}]] a b
   }
   set step [expr {$row / $a * $track}]
-  set depth [expr {$free * $::shrink_share / [$core dx]}]
-  return [expr {int(ceil($depth / $step - 1e-9)) * $step / double($dbu)}]
+  return [expr {[shrink_step [$core dx] [$core dy] $macro_area $step] / double($dbu)}]
 }
 
 # Supplies

@@ -73,11 +73,9 @@ set height [expr {int(ceil($core_height * $dbu / double($step_y))) * $step_y}]
 
 # Shrunk revision
 # The north edge comes down by one eighth of the base's placeable area over
-# the core's width, in whole steps of the row and track grids (shrink_depth
-# in flow/lib/common.tcl gives the same figure from a database).
+# the core's width, in whole steps of the row and track grids.
 if {$shrink_revision} {
-  set free [expr {double($width) * $height - $macro_area * $dbu * $dbu}]
-  set depth [expr {int(ceil($free * $shrink_share / $width / $step_y - 1e-9)) * $step_y}]
+  set depth [shrink_step $width $height [expr {$macro_area * $dbu * $dbu}] $step_y]
   set height [expr {$height - $depth}]
   puts [format "shrunk revision: north edge %.2f um lower" [expr {$depth / double($dbu)}]]
 }

@@ -15,3 +15,10 @@ set utilization_limit 55
 # Every pin is placed where the base's floorplan put it, the dp_ pins lower by the shrink depth.
 set base_build_dir [expr {[info exists ::env(BASE_BUILD_DIR)] ? $::env(BASE_BUILD_DIR) : "build/wagtail"}]
 set base_pins $build_dir/base_pins.txt
+
+# Band fence
+# At the base's density of 0.6 the fence would keep its area in the lower
+# band and reach 284 um further west, past the core's centre, into the room
+# of the correlator and estimator, which take the whole loss of area. At 0.69,
+# the base's figure scaled by the utilization (54.9 over 47.9), it grows 129 um.
+set band_density 0.69
