@@ -35,7 +35,7 @@ ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb flow/lib/route.tcl flow/lib/routing.tcl
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/routing.tcl flow/$(DESIGN)/clock.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
 
 .PHONY: all synth floorplan place trial-route picture check-floorplan check-floorplan-fails check-flow-fails FORCE
-.PHONY: ci ci-function ci-selftest ci-early check-verdict-fails scan check-scan check-scan-fails
+.PHONY: ci ci-shrink ci-function ci-selftest ci-early check-verdict-fails scan check-scan check-scan-fails
 .PHONY: shrink cts route eco gds layout-picture check-insertion check-insertion-fails check-route-fails
 .PHONY: check-utilization-fails check-final check-final-fails check-gds check-gds-fails check-scan-final check-stage-fails signoff
 all: place
@@ -331,6 +331,21 @@ picture: $(BUILD_DIR)/3_place.odb
 	    PICTURE_CONGESTION=$(BUILD_DIR)/reports/trial_route_congestion.rpt $(OPENROAD) -no_init -exit flow/picture.tcl >> $(LOG_DIR)/picture.log 2>&1; \
 	  python3 flow/picture.py $(BUILD_DIR)/reports/picture_route.tsv $(BUILD_DIR)/reports/trial_route.png; fi
 
+# The shrunk revision's floorplan held to its outline and pins, and the
+# same check on the base floorplan, which must fail its outline
+ci-shrink: $(BUILD_DIR)/2_floorplan.odb
+	@$(MAKE) --no-print-directory DESIGN=wagtail_shrink BUILD_DIR=$(SHRINK_DIR) BASE_DIR=$(BUILD_DIR) floorplan
+	@mkdir -p $(SHRINK_DIR)/logs
+	@FLOW_DESIGN=wagtail_shrink BUILD_DIR=$(SHRINK_DIR) CHECK_DB=$(SHRINK_DIR)/2_floorplan.odb CHECK_ITEMS="outline pins" \
+	  $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(SHRINK_DIR)/logs/check_floorplan.log 2>&1 || \
+	  { grep -E '^(FAIL|OPEN|CHECK)|rror' $(SHRINK_DIR)/logs/check_floorplan.log | cut -c 1-240; exit 1; }
+	@grep -E '^(PASS outline|CHECK)' $(SHRINK_DIR)/logs/check_floorplan.log | cut -c 1-240
+	@if FLOW_DESIGN=wagtail_shrink BUILD_DIR=$(SHRINK_DIR) CHECK_DB=$(BUILD_DIR)/2_floorplan.odb CHECK_ITEMS="outline pins" \
+	    $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(SHRINK_DIR)/logs/check_floorplan_base.log 2>&1 || \
+	    ! grep -q '^FAIL outline/shrink' $(SHRINK_DIR)/logs/check_floorplan_base.log; then \
+	  echo "the shrunk revision's outline check passed the base floorplan"; exit 1; fi
+	@echo "the shrunk revision's outline check fails on the base floorplan, as it must"
+
 # Continuous integration, each step in turn
 CI_DIR ?= build/ci
 SIGNOFF ?= signoff
@@ -338,11 +353,11 @@ MODEL_FILES := rtl/interpolator_coefficients_pkg.sv model/wagtail_model_pkg.sv m
 
 ci:
 	@start=$$(date +%s); \
-	for step in ci-function ci-selftest place ci-early scan check-floorplan check-scan check-floorplan-fails check-scan-fails check-flow-fails check-stage-fails check-verdict-fails; do \
+	for step in ci-function ci-selftest place ci-early scan check-floorplan ci-shrink check-scan check-floorplan-fails check-scan-fails check-flow-fails check-stage-fails check-verdict-fails; do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step; \
 	done; \
 	echo "make ci passed in $$(( $$(date +%s) - start )) s"; \
-	echo "ci: 12 passed, 0 failed"
+	echo "ci: 13 passed, 0 failed"
 
 ci-function:
 	@mkdir -p $(CI_DIR)

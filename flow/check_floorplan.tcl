@@ -503,6 +503,19 @@ if {$pending_file ne "" && [file exists $pending_file]} {
   }
 }
 
+# CHECK_ITEMS keeps only the items under the names it lists (CI's floorplan-level check of the shrunk revision)
+if {[info exists ::env(CHECK_ITEMS)]} {
+  set prefixes $::env(CHECK_ITEMS)
+  set items [lsearch -all -inline -regexp $items "^\\S+ (?:[join $prefixes |])(?:/|\\s)"]
+  set listed [dict filter $listed script {key reason} {
+    expr {[llength [lmap prefix $prefixes { expr {[string match floorplan_${prefix}* $key] ? 1 : [continue]} }]] > 0}
+  }]
+  if {![llength $items]} {
+    puts "FAIL items no item matches CHECK_ITEMS $prefixes"
+    incr failures
+  }
+}
+
 set missed [dict create]
 foreach entry $items {
   lassign $entry passed name detail
