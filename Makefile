@@ -346,6 +346,8 @@ ci-shrink: $(BUILD_DIR)/2_floorplan.odb
 	  echo "the shrunk revision's outline check passed the base floorplan"; exit 1; fi
 	@echo "the shrunk revision's outline check fails on the base floorplan, as it must"
 
+include flow/views.mk
+
 # Continuous integration, each step in turn
 CI_DIR ?= build/ci
 SIGNOFF ?= signoff

@@ -32,6 +32,9 @@ foreach {corner factor} $factors {
   extract_parasitics -ext_model_file $rcx_rules
   adjust_rc -cc_factor $factor -gndc_factor $factor
   write_spef $build_dir/${stage}_$corner.spef
+  # adjust_rc scales by the new factor over the last one, and a new
+  # extraction does not reset it, so the next corner starts from 1.
+  adjust_rc -cc_factor 1.0 -gndc_factor 1.0
 }
 set handle [open $build_dir/${stage}_spef.source w]
 puts $handle [lindex [exec sha256sum $::env(IN_DB)] 0]
