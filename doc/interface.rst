@@ -154,7 +154,34 @@ Flow control
 
 ``bf_ready`` comes straight from a flip-flop. With ``hf_ready`` held high the block accepts one sample in every cycle, for any number of back-to-back transmits, and ``bf_ready`` stays high outside resets. The second-pulse buffer holds 512 samples. When the east edge is held off, the buffer fills and ``bf_ready`` falls, and it rises again once the east edge drains the buffer. A second pulse that will be combined also waits (``bf_ready`` falls after its ``bf_start`` sample) while the previous combined pulse has not completely left the east edge. First pulses and discarded pulses never wait for the east edge.
 
-``hf_valid``, ``hf_data`` and ``hf_start`` come straight from flip-flops. Once a combined pulse has started on the east edge, and while the west edge delivers at full rate, the east edge offers one sample every cycle until the pulse ends. After the last second-pulse sample the rest of the pulse drains without waiting for further input. It can pause only while the last segment row's lags are computed, and every sample still meets the combine latency below.
+``hf_valid``, ``hf_data`` and ``hf_start`` come straight from flip-flops. Once a combined pulse has started on the east edge, and while the west edge delivers at full rate, the east edge offers one sample every cycle until the pulse ends. After the last second-pulse sample the rest of the pulse drains without waiting for further input. It can pause only while the last segment row's lags are computed, and every sample still meets the combine latency below. The issue rule gives the exact cycle at any rate.
+
+Issue timing
+~~~~~~~~~~~~
+
+Every combined sample after the first of its pulse is offered exactly at edge max(E + 1, R). E is the ``clk`` edge that accepted the sample before it, and R is the edge from which the sample is issuable. A sample is offered at the first edge where ``hf_valid`` is high with it. ``hf_ready`` enters the rule only through E, because the east buffer is deep enough that its credits never hold back an issuable sample.
+
+For the sample of line *l* at depth *d* in segment *s*, with I = floor(A / 16) for its segment's combining lag A (see Combined sample), R is the latest edge in the last column of the rows that apply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Edge of the input
+     - Issuable from
+   * - Results of its segment row
+     - N3, where ``dp_valid`` is high with the result of line 3, segment *s*
+     - N3 + 7
+   * - First taps of its line's segment, only when d = 32s
+     - N, where ``dp_valid`` is high with the result of line *l*, segment *s*
+     - N + 14 when I is even, N + 15 when I is odd
+   * - Last second-pulse pair, only when d + I + 3 >= 0
+     - W, which accepts the second-pulse sample of line *l* at depth min(2047, q), with q = d + I + 3 when that is odd and d + I + 4 when it is even
+     - W + 13
+
+The second pulse is buffered in pairs of depths 2m and 2m + 1, so a sample waits for the whole pair that holds its tap at depth d + I + 3. It does so at phase 0 too, where that tap's weight is zero. Its first-pulse sample and its other taps are always in by then.
+
+The rule does not cover the first sample of a combined pulse. Nor does it cover a sample of a short second pulse whose last pair did not arrive complete, which is issued once the pulse has ended.
 
 Latency
 -------

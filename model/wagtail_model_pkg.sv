@@ -3,9 +3,17 @@ package wagtail_model_pkg;
 
   import interpolator_coefficients_pkg::*;
 
+  // Issue waits, in clk edges
+  localparam int ROW_WAIT = 7;
+  localparam int SEGMENT_WAIT = 14;
+  localparam int PAIR_WAIT = 13;
+
   typedef struct {
     logic [16:0] data;
     bit          start;
+    int          position;       // in the combined pulse
+    int          pair_position;  // second-pulse sample that completes its last pair, -1 for none
+    int          segment_wait;   // edges after its segment's result when it starts the segment, else 0
   } east_sample_t;
 
   typedef struct {
@@ -41,6 +49,20 @@ package wagtail_model_pkg;
     return numerator < 0 ? -rounded : rounded;
   endfunction
 
+  // Edge from which an east sample after its pulse's first is issuable, given the edges of its row's
+  // line 3 result, its own segment's result and the acceptance of its last pair
+  function automatic longint issuable_edge(east_sample_t sample, longint row_edge, longint segment_edge,
+                                           longint pair_edge);
+    longint issuable = row_edge + longint'(ROW_WAIT);
+    longint segment_ready = segment_edge + longint'(sample.segment_wait);
+    longint pair_ready = pair_edge + longint'(PAIR_WAIT);
+    if (sample.segment_wait > 0 && segment_ready > issuable)
+      issuable = segment_ready;
+    if (sample.pair_position >= 0 && pair_ready > issuable)
+      issuable = pair_ready;
+    return issuable;
+  endfunction
+
   // Reduction
   function automatic int reduce(int sample, int shift);
     int magnitude = sample < 0 ? -sample : sample;
@@ -61,6 +83,11 @@ package wagtail_model_pkg;
   // The bench pops east and north with pop_front() as each one is sent.
   // WEAK counts the weak results popped from north, just as the register
   // counts the ones sent.
+  //
+  // Each east sample also names the inputs of its issue edge: the
+  // second-pulse sample that completes the pair holding its last tap, and
+  // for the first sample of a segment the wait after that segment's result.
+  // The bench records the edges of those events and calls issuable_edge().
   //
   // Counters follow event order. The register counts an event at the first
   // clk_axi edge after it, so a read or clear at clk_axi edge A sees exactly
@@ -407,19 +434,28 @@ package wagtail_model_pkg;
       while (next_east < complete) begin
         int line = next_east % LINES;
         int depth = next_east / LINES;
+        int lag = combine_lag[line][depth / SEGMENT_DEPTHS];
+        int whole = lag >>> 4;
+        int reach = depth + whole + 3;
+        int pair_depth = reach | 1;
         east_sample_t sample;
 
         if (!ended) begin
-          int lag = combine_lag[line][depth / SEGMENT_DEPTHS];
-          int last_tap = depth + (lag >>> 4) + ((lag & 15) == 0 ? 0 : 3);
+          int last_tap = depth + whole + ((lag & 15) == 0 ? 0 : 3);
           if (last_tap > DEPTHS - 1)
             last_tap = DEPTHS - 1;
           if (LINES * last_tap + line >= received)
             break;
         end
 
+        // Taps come in pairs of depths, all six even at phase 0
+        if (pair_depth > DEPTHS - 1)
+          pair_depth = DEPTHS - 1;
         sample.data = 17'(combined_sample(line, depth));
         sample.start = next_east == 0;
+        sample.position = next_east;
+        sample.pair_position = reach < 0 ? -1 : LINES * pair_depth + line;
+        sample.segment_wait = depth % SEGMENT_DEPTHS == 0 ? SEGMENT_WAIT + (whole & 1) : 0;
         east.push_back(sample);
         next_east++;
       end

@@ -391,15 +391,19 @@ module wagtail_model_selftest;
   // r^2) at lags 0 to 3, so it stops at the edge, lag 0, with quality
   // floor(256 * 64 / 100) = 163, which is weak. Segment 14 must then be
   // centred on 0 and find -1. Segments 12 and 13 combine at 16 times 4.
-  function automatic void case_weak_segment_centre();
-    wagtail_model model = new();
-    begin_case("weak segment still moves the centre");
+  function automatic void make_moving_boxes();
     clear_pulses();
     foreach (x1[line, depth])
       if (depth % 16 >= 6 && depth % 16 <= 10)
         x1[line][depth] = alternating(depth / 16) * (2560 + 256 * line);
     foreach (x2[line, depth])
       x2[line][depth] = depth < 384 ? -x1_at(line, depth - 4) : -x1_at(line, depth + 1);
+  endfunction
+
+  function automatic void case_weak_segment_centre();
+    wagtail_model model = new();
+    begin_case("weak segment still moves the centre");
+    make_moving_boxes();
     model.set_settings(1, 8, 210);
     send_transmit(model);
 
@@ -453,6 +457,53 @@ module wagtail_model_selftest;
     check_east(model, PULSE_SAMPLES);
     expect_int("TRANSMITS", model.transmits(), 2);
     expect_int("FRAMING", model.framing(), 1);
+    end_case();
+  endfunction
+
+  // Issue rule inputs of one queued east sample, which stays queued
+  function automatic void expect_issue_inputs(wagtail_model model, int line, int depth, int pair_depth,
+                                              int segment_wait);
+    east_sample_t sample = model.east[LINES * depth + line];
+    string where = $sformatf("east line %0d depth %0d", line, depth);
+    expect_int({where, " position"}, sample.position, LINES * depth + line);
+    expect_int({where, " pair position"}, sample.pair_position, LINES * pair_depth + line);
+    expect_int({where, " segment wait"}, sample.segment_wait, segment_wait);
+  endfunction
+
+  // The +3 delay combines every segment at whole lag 3, so a sample at depth d waits for the pair
+  // that holds depth d + 6, capped at 2047, and a segment's first sample for 15 edges after its
+  // result. The moving boxes combine at whole lag 4 up to segment 13 (weak segments 12 and 13 at
+  // 16 times their centre of 4) and at -1 from segment 14 on.
+  function automatic void case_issue_inputs();
+    wagtail_model model = new();
+    east_sample_t sample;
+    begin_case("issue rule inputs");
+    make_delay();
+    send_transmit(model);
+    expect_issue_inputs(model, 2, 0, 7, 15);
+    expect_issue_inputs(model, 0, 1, 7, 0);
+    expect_issue_inputs(model, 3, 33, 39, 0);
+    expect_issue_inputs(model, 1, 2016, 2023, 15);
+    expect_issue_inputs(model, 1, 2041, 2047, 0);
+    expect_issue_inputs(model, 3, 2047, 2047, 0);
+
+    model = new();
+    make_moving_boxes();
+    model.set_settings(1, 8, 210);
+    send_transmit(model);
+    expect_issue_inputs(model, 0, 352, 359, 14);
+    expect_issue_inputs(model, 0, 384, 391, 14);
+    expect_issue_inputs(model, 2, 448, 451, 15);
+    expect_issue_inputs(model, 3, 450, 453, 0);
+
+    // The latest input sets the edge, and inputs a sample does not have are ignored
+    sample = model.east[LINES * 448 + 2];
+    expect_int("issuable after the pair", int'(issuable_edge(sample, 1000, 990, 995)), 1008);
+    expect_int("issuable after the segment", int'(issuable_edge(sample, 1000, 995, 995)), 1010);
+    expect_int("issuable after the row", int'(issuable_edge(sample, 1010, 990, 995)), 1017);
+    sample.segment_wait = 0;
+    sample.pair_position = -1;
+    expect_int("issuable with the row alone", int'(issuable_edge(sample, 1000, 2000, 2000)), 1007);
     end_case();
   endfunction
 
@@ -735,6 +786,7 @@ module wagtail_model_selftest;
     case_short_second_pulse();
     case_framing();
     case_core_reset();
+    case_issue_inputs();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -111,6 +111,7 @@ module wagtail_tb;
   event monitored;
   bit checks_on = 1'b0;
   bit axi_checks_on = 1'b0;
+  bit axi_levels_on = 1'b0;
 
   int errors = 0;
   int east_checks = 0;
@@ -120,6 +121,7 @@ module wagtail_tb;
   int level_checks = 0;
   int flow_checks = 0;
   int reset_checks = 0;
+  int issue_checks = 0;
 
   // Resets as seen at the pins: the first edge sampled low, and R
   typedef struct {
@@ -179,6 +181,8 @@ module wagtail_tb;
   combined_timing west_record;
   combined_timing east_record;
   combined_timing waiting_records[$];
+  combined_timing result_record;
+  longint last_east_edge = 0;
   longint ready_low_count = 0;
   int drain_pause_most = 0;
   int drains_checked = 0;
@@ -334,6 +338,7 @@ module wagtail_tb;
     track_resets();
     commit_actions();
     apply_core_reset();
+    check_output_levels();
     remember_status();
     check_west_ready();
     check_east();
@@ -343,7 +348,6 @@ module wagtail_tb;
       axi_clock_edge();
     else
       axi_between_edges();
-    check_axi_levels();
     if (cycle >= watchdog_limit) begin
       $display("BENCH FAIL: watchdog at edge %0d in test %s", cycle, test_name);
       $error("watchdog: test %s did not finish within %0d edges", test_name, watchdog_limit);
@@ -367,6 +371,7 @@ module wagtail_tb;
     east_position = 0;
     west_record = null;
     east_record = null;
+    result_record = null;
     waiting_records.delete();
     east_offered = 1'b0;
     last_line = '0;
@@ -416,6 +421,8 @@ module wagtail_tb;
       if (cycle - axi_window.low_edge < 4)
         fail("stimulus: rst_axi_n low for fewer than 4 edges");
     end
+    if (axi_window.open && cycle == axi_window.low_edge + 2)
+      axi_levels_on = 1'b1;
     if (axi_window.open && cycle == axi_window.low_edge + 4)
       axi_checks_on = 1'b1;
     if (axi_window.open && axi_window.release_edge != 0 && cycle == axi_window.release_edge + 1) begin
@@ -427,6 +434,12 @@ module wagtail_tb;
       framing_events.delete();
       orphan_events.delete();
     end
+  endfunction
+
+  // AXI handshakes held low by rst_axi_n, up to the clk_axi edge at or after R + 2
+  function automatic bit axi_held(longint moment);
+    return axi_window.open && moment >= axi_window.low_edge + 2 &&
+           (axi_window.release_edge == 0 || moment <= axi_ready_edge);
   endfunction
 
   // Counter events, lost when they happen while rst_axi_n acts
@@ -556,6 +569,7 @@ module wagtail_tb;
         combined_count++;
         combined_first = stored_first;
         west_record = new();
+        result_record = west_record;
         west_record.ready_low_before_start = ready_low_count;
         waiting_records.push_back(west_record);
         // The previous combined pulse has not left the east edge yet, so this one waits
@@ -612,6 +626,42 @@ module wagtail_tb;
     west_record = null;
   endfunction
 
+  // Output levels in every cycle, valid or not
+  function automatic void check_output_levels();
+    if (checks_on) begin
+      level_checks++;
+      if (core_held(cycle)) begin
+        reset_checks++;
+        if (bf_ready || hf_valid || dp_valid)
+          fail($sformatf("output levels: bf_ready %0b, hf_valid %0b, dp_valid %0b during rst_n (low from edge %0d)",
+                         bf_ready, hf_valid, dp_valid, core_window.low_edge));
+        if (hf_data != '0 || hf_start || dp_line != '0 || dp_segment != '0 || dp_lag != '0 || dp_quality != '0 || dp_weak)
+          fail("output levels: east or north fields not zero during rst_n");
+      end else begin
+        if (!hf_valid && (hf_data != '0 || hf_start))
+          fail($sformatf("output levels: hf_data %05h, hf_start %0b while hf_valid is low", hf_data, hf_start));
+        if (!dp_valid && (dp_line != last_line || dp_segment != last_segment || dp_lag != last_lag ||
+                          dp_quality != last_quality || dp_weak != last_weak))
+          fail($sformatf("output levels: north fields changed without dp_valid (line %0d segment %0d lag %0d quality %0d weak %0b)",
+                         dp_line, dp_segment, $signed(dp_lag), dp_quality, dp_weak));
+      end
+    end
+
+    if (axi_levels_on) begin
+      level_checks++;
+      if (axi_bresp != 2'b00 || axi_rresp != 2'b00)
+        fail($sformatf("output levels: bresp %0d rresp %0d, not OKAY", axi_bresp, axi_rresp));
+      if (!axi_rvalid && axi_rdata != 32'h0)
+        fail($sformatf("output levels: rdata %08h while rvalid is low", axi_rdata));
+      if (axi_held(cycle)) begin
+        reset_checks++;
+        if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
+          fail($sformatf("output levels: AXI awready %0b wready %0b arready %0b bvalid %0b rvalid %0b during rst_axi_n (low from edge %0d)",
+                         axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_window.low_edge));
+      end
+    end
+  endfunction
+
   // West edge
 
   function automatic void check_west_ready();
@@ -623,15 +673,8 @@ module wagtail_tb;
     end
     if (!checks_on)
       return;
-    if (core_held(cycle)) begin
-      reset_checks++;
-      if (bf_ready || hf_valid || dp_valid)
-        fail($sformatf("bf_ready %0b, hf_valid %0b, dp_valid %0b during rst_n (low from edge %0d)",
-                       bf_ready, hf_valid, dp_valid, core_window.low_edge));
-      if (hf_data != '0 || hf_start || dp_line != '0 || dp_segment != '0 || dp_lag != '0 || dp_quality != '0 || dp_weak)
-        fail("east or north fields not zero during rst_n");
+    if (core_held(cycle))
       return;
-    end
     if (!bf_ready)
       ready_low_edges++;
     if (trace && bf_ready != ready_before)
@@ -682,6 +725,8 @@ module wagtail_tb;
     cut = core_held(cycle);
     if (!cut)
       check_east_pace();
+    if (!cut && hf_valid && !east_offered)
+      check_issue_edge();
 
     if (hf_valid && hf_ready) begin
       if (model.east.size() == 0)
@@ -689,6 +734,7 @@ module wagtail_tb;
       else begin
         east_sample_t expected = model.east.pop_front();
         east_checks++;
+        last_east_edge = cycle;
         east_record_sample(expected.start);
         if (hf_data !== expected.data || hf_start !== expected.start)
           fail($sformatf("east sample %0d: got %05h start %0b, expected %05h start %0b",
@@ -708,13 +754,8 @@ module wagtail_tb;
       end
     end
 
-    if (!cut) begin
-      level_checks++;
-      if (!hf_valid && (hf_data != '0 || hf_start))
-        fail($sformatf("hf_data %05h, hf_start %0b while hf_valid is low", hf_data, hf_start));
-      if (east_offered && (!hf_valid || hf_data !== offered_data || hf_start !== offered_start))
-        fail("east sample withdrawn or changed before hf_ready");
-    end
+    if (!cut && east_offered && (!hf_valid || hf_data !== offered_data || hf_start !== offered_start))
+      fail("east sample withdrawn or changed before hf_ready");
     east_offered = hf_valid && !hf_ready && !cut;
     offered_data = hf_data;
     offered_start = hf_start;
@@ -765,6 +806,51 @@ module wagtail_tb;
     end
   endfunction
 
+  // Issue edge of each sample after a pulse's first, checked where it is first offered. A sample of a
+  // short pulse whose last pair never arrived complete is skipped, because the end of the pulse
+  // releases it at no fixed edge.
+  function automatic void check_issue_edge();
+    combined_timing record = east_record;
+    east_sample_t sample;
+    int line;
+    int segment;
+    longint row_edge;
+    longint segment_edge;
+    longint pair_edge = 0;
+    longint expected;
+
+    if (record == null || model.east.size() == 0)
+      return;
+    sample = model.east[0];
+    if (sample.start)
+      return;
+    line = sample.position % LINES;
+    segment = sample.position / ROW_SAMPLES;
+    if (sample.pair_position >= record.received) begin
+      if (record == west_record)
+        fail($sformatf("east sample %0d offered before second-pulse sample %0d, the end of its last pair",
+                       sample.position, sample.pair_position));
+      return;
+    end
+    if (sample.pair_position >= 0)
+      pair_edge = record.west_edges[sample.pair_position];
+    row_edge = record.result_edges[3][segment];
+    segment_edge = record.result_edges[line][segment];
+    if (row_edge == 0 || (sample.segment_wait > 0 && segment_edge == 0)) begin
+      fail($sformatf("east sample %0d offered before the north results of its segment row", sample.position));
+      return;
+    end
+
+    expected = wagtail_model_pkg::issuable_edge(sample, row_edge, segment_edge, pair_edge);
+    if (expected < last_east_edge + 1)
+      expected = last_east_edge + 1;
+    issue_checks++;
+    if (cycle != expected)
+      fail($sformatf("east sample %0d (line %0d depth %0d) offered at edge %0d, the issue rule gives %0d (last acceptance %0d, row result %0d, segment result %0d, pair %0d at %0d)",
+                     sample.position, line, sample.position / LINES, cycle, expected, last_east_edge,
+                     row_edge, segment_edge, sample.pair_position, pair_edge));
+  endfunction
+
   // Each east sample against its combined pulse, and the pulse's figures once it has left
   function automatic void east_record_sample(bit start);
     if (start) begin
@@ -805,10 +891,8 @@ module wagtail_tb;
   // North edge
 
   function automatic void check_north();
-    bit cut;
     if (!checks_on)
       return;
-    cut = core_held(cycle);
     if (dp_valid) begin
       int lag = int'($signed(dp_lag));
       if (model.north.size() == 0)
@@ -849,6 +933,8 @@ module wagtail_tb;
             tracked_close++;
         end
       end
+      if (result_record != null)
+        result_record.result_edges[dp_line][dp_segment] = cycle;
       pulse_lags[dp_line][dp_segment] = lag;
       pulse_weak[dp_line][dp_segment] = dp_weak;
       pulse_result_edges[dp_line][dp_segment] = cycle - 1;
@@ -857,12 +943,6 @@ module wagtail_tb;
       last_lag = dp_lag;
       last_quality = dp_quality;
       last_weak = dp_weak;
-    end else if (!cut) begin
-      level_checks++;
-      if (dp_line != last_line || dp_segment != last_segment || dp_lag != last_lag ||
-          dp_quality != last_quality || dp_weak != last_weak)
-        fail($sformatf("north fields changed without dp_valid (line %0d segment %0d lag %0d quality %0d weak %0b)",
-                       dp_line, dp_segment, $signed(dp_lag), dp_quality, dp_weak));
     end
   endfunction
 
@@ -957,12 +1037,6 @@ module wagtail_tb;
 
   function automatic void axi_clock_edge();
     if (axi_window.open) begin
-      if (axi_checks_on && cycle >= axi_window.low_edge + 4) begin
-        reset_checks++;
-        if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
-          fail($sformatf("AXI awready %0b wready %0b arready %0b bvalid %0b rvalid %0b during rst_axi_n",
-                         axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
-      end
       if (axi_window.release_edge != 0 && cycle == axi_ready_edge)
         axi_window.open = 1'b0;
       count_events();
@@ -1045,16 +1119,6 @@ module wagtail_tb;
   function automatic void axi_between_edges();
     axi_outputs_before = axi_outputs();
     axi_outputs_steady = axi_checks_on && !axi_window.open;
-  endfunction
-
-  function automatic void check_axi_levels();
-    if (!axi_checks_on)
-      return;
-    level_checks++;
-    if (axi_bresp != 2'b00 || axi_rresp != 2'b00)
-      fail($sformatf("bresp %0d rresp %0d, not OKAY", axi_bresp, axi_rresp));
-    if (!axi_rvalid && axi_rdata != 32'h0)
-      fail($sformatf("rdata %08h while rvalid is low", axi_rdata));
   endfunction
 
   // The model after every sample and reset of the last edge, and before this edge's east sample
@@ -2122,6 +2186,32 @@ module wagtail_tb;
     end
     wait_west_done();
     wait_quiet();
+
+    // Gaps of 120 to 180 cycles up to 13 depths after every third row ends, while line 0 still needs
+    // taps of that row, so its last samples wait for their pairs. After each gap every row waits for its
+    // results, and line 3 at whole lag 1 gets its first four words just in time. The lags ramp slowly
+    // from 0, so that the search centres follow them.
+    phase = "west gaps just after segment rows end";
+    write_settings(1'b1, 8, 102);
+    scene = new();
+    for (int depth = 0; depth < DEPTHS; depth++) begin
+      int ramp = depth / 3;
+      scene.lag16[0][depth] = ramp < 168 ? ramp : 168;
+      scene.lag16[1][depth] = ramp < 168 ? -ramp : -168;
+      scene.lag16[2][depth] = 8;
+      scene.lag16[3][depth] = ramp < 24 ? ramp : 24;
+    end
+    scene.build(scene_random);
+    push_pulse(scene, 1'b0);
+    for (int position = 0; position < PULSE_SAMPLES; position++) begin
+      int row = position / ROW_SAMPLES;
+      int idle = 0;
+      if (row >= 4 && row % 3 == 1 && position % ROW_SAMPLES == LINES * (row / 3 % 14))
+        idle = 120 + 10 * (row % 7);
+      push_beat(16'(scene.second[position]), position == 0, 1'b1, idle);
+    end
+    wait_west_done();
+    wait_quiet();
     flow_checks++;
     if (drains_checked == 0)
       fail("the drain after the last second-pulse sample was not seen");
@@ -2644,8 +2734,9 @@ module wagtail_tb;
     end
     $display("%s: %0d edges, %0d west samples, %0d combined pulses, %0d samples taken during rst_n",
              test_name, cycle, west_accepted, combined_count, samples_in_reset);
-    $display("%s: checks: %0d east samples, %0d north results, %0d register reads, %0d AXI handshake, %0d output level, %0d flow, %0d reset",
-             test_name, east_checks, north_checks, register_checks, handshake_checks, level_checks, flow_checks, reset_checks);
+    $display("%s: checks: %0d east samples, %0d north results, %0d register reads, %0d AXI handshake, %0d output level, %0d flow, %0d issue timing, %0d reset",
+             test_name, east_checks, north_checks, register_checks, handshake_checks, level_checks, flow_checks,
+             issue_checks, reset_checks);
     $display("%s: %0d drains watched, pauses up to %0d cycles, %0d combined pulses timed at full rate, combine latency up to %0d cycles",
              test_name, drains_checked, drain_pause_most, timed_pulses, combine_latency_most);
     $display("FIGURE cycles %0d", cycle);
