@@ -22,3 +22,12 @@ set base_pins $build_dir/base_pins.txt
 # of the correlator and estimator, which take the whole loss of area. At 0.69,
 # the base's figure scaled by the utilization (54.9 over 47.9), it grows 129 um.
 set band_density 0.69
+
+# Global routing
+# Over the two-port macros every north-south net must go round, and at 55 %
+# the band has less room for the detours. With the base's adjustments the
+# router needed 60 rounds to clear 7,154 overflows and sent a clock net
+# 3.6 mm round u_align_second (1.85 ns of skew, -1.72 ns of hold at global
+# route). With Metal2 and Metal3 at 0.5 and 0.35 and 0.1 above, it cleared
+# them in 19 rounds, and the worst launch and capture clocks differ by 0.2 ns.
+set layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1}
