@@ -217,14 +217,14 @@ The die is 3:2 with a 30 um core margin for the ring. With A the routed standard
    W x H = A / 0.48 + 830,300
    W + 60 = 1.5 x (H + 60)
 
-At the planned A of about 690,000 um2 this gives a core of about 1,860 x 1,220 um (die 1,920 x 1,280 um). The trial design is larger, so the flow derives the core from one setting, ``routed_cell_area`` in flow/wagtail/setup.tcl, rounding the margin up to 30.24 um, the width to a multiple of 0.48 um and the height to a multiple of 3.78 um. The trial takes A = 977,000 um2, the placed cell area at seven lags (849,506 um2) plus 15% for the clock tree, hold buffers and routing repair, which gives a core of 2,088.48 x 1,375.92 um and a die of 2,148.96 x 1,436.40 um (runs/004). The outline is fixed from the measured routed area at RTL freeze.
+At the planned A of about 690,000 um2 this gives a core of about 1,860 x 1,220 um (die 1,920 x 1,280 um). The flow derives the core from one setting, ``routed_cell_area`` in flow/wagtail/setup.tcl, rounding the margin up to 30.24 um, the width to a multiple of 0.48 um and the height to a multiple of 3.78 um. Before RTL freeze a trial outline took A = 977,000 um2, the placed cell area at seven lags plus 15% for the clock tree, hold buffers and routing repair (core 2,088.48 x 1,375.92 um, runs/004).
 
-The RTL is frozen at commit 41f39a2 (see RTL freeze below). Its routed standard-cell area is about 920,000 um2 (918,890 um2 in run 015 and 919,992 um2 in run 013, fill aside), which gives the outline that the base revision takes from now on::
+The RTL is frozen at commit 41f39a2 (see RTL freeze below). Its routed standard-cell area is about 920,000 um2 (918,890 um2 in run 015 and 919,992 um2 in run 013, fill aside), which gives the outline of the base revision::
 
-   core  2,045.28 x 1,345.68 um    placeable 1,922,000 um2, 47.9% at A = 920,000 um2
-   die   2,105.76 x 1,406.16 um    1.498 to 1, margin 30.24 um
+   core  2,045.28 x 1,345.68 um    placeable 1,921,992 um2, 47.9% at A = 920,000 um2
+   die   2,105.76 x 1,406.16 um    1.498 to 1, margin 30.24 um, 2,961,036 um2
 
-The trial outline (core 2,088.48 x 1,375.92 um) stays in flow/wagtail/setup.tcl until the base revision is rebuilt on this one. The core is 2,045 um wide, above the 1,747 um that a macro strip needs, so both revisions keep every macro in R0 or MX (Macro strips below). For the shrunk revision, one eighth of 1,922,000 um2 is 240,250 um2, so the north edge moves 117.5 um south, and utilization becomes 54.7%.
+The die area is a limit of the specification from RTL freeze on. The core is 2,045 um wide, above the 1,747 um that a macro strip needs, so both revisions keep every macro in R0 or MX (Macro strips below). The shrunk revision lowers the north edge by 120.96 um, to 54.9% (Shrunk revision below).
 
 Macro strips
 ~~~~~~~~~~~~
@@ -247,11 +247,11 @@ The eight single-port macros form two strips flush with the north and south core
 
 An 80 um channel is kept under each SP pin edge for the capture and address registers, which must sit close to the macro pins. The macros block Metal1 to Metal4 and Metal5 runs east-west, so no signal crosses a strip north-south. Only the centre channels and the ends of the strips connect the pins on the north and south edges to the middle band.
 
-During global placement the interpolator and combiner are held by a fence in the east band (x from 1,264.80 um to the core's east edge, y from 449.82 to 986.58 um), sized for a density of 0.6, which stops them from spreading into the south register channel and detouring around ``u_align_first``. The fence is dissolved before legalization. After global placement every register on an SRAM pin is moved at least 30 um and four rows into the channel of the macro it serves. The placer's routability mode is off, because it inflated the band's cells by 28 to 39% (runs/005 to 008).
+During global placement the interpolator and combiner are held by a fence in the east band (x from 1,170.24 um to the core's east edge, y from 449.82 to 956.34 um on the base outline), sized for a density of 0.6, which stops them from spreading into the south register channel and detouring around ``u_align_first``. The fence is dissolved before legalization. After global placement every register on an SRAM pin is moved at least 30 um and four rows into the channel of the macro it serves. The placer's routability mode is off, because it inflated the band's cells by 28 to 39% (runs/005 to 008).
 
-The middle band holds, west to east, the input stage against the ``bf_`` pins, the correlator at the centre, the estimator below the ``dp_`` channel, the register file above the south channel, and in the east the two two-port macros against the east core edge: the second-pulse store above (R0, pins down) and the first-pulse delay below (MX, pins up). The interpolator and combiner sit between them and against the ``hf_`` pins. The interpolator is the largest unit (about 12,000 cells by the plan's estimate), so it also spreads west of the two-port macros, as it must in the shrunk revision, where the gap between them is only about 300 um.
+The middle band holds, west to east, the input stage against the ``bf_`` pins, the correlator at the centre, the estimator below the ``dp_`` channel, the register file above the south channel, and in the east the two two-port macros against the east core edge: the second-pulse store above (R0, pins down) and the first-pulse delay below (MX, pins up). The interpolator and combiner sit between them and against the ``hf_`` pins. The interpolator is the largest unit (about 12,000 cells by the plan's estimate), so it also spreads west of the two-port macros, as it must in the shrunk revision, where the gap between their pin edges is 398 um.
 
-A strip fits a 3:2 core down to a core width of 1,747 um, which is reached at about 560,000 um2 of routed cells. The trial core is 2,088 um wide, and the shrunk revision keeps that width, so both outlines hold both strips in R0 and MX with about 170 um to spare on each side. The shrunk middle band, 1,375.92 - 122.3 - 2 x 191.34 = 871 um high, still holds the two two-port macros (137 um each) with their 80 um channels. Below that, the first plan turned each strip's west pair to the west edge. That does not fit: four rotated macros need 1,667 um of west edge, stacked two deep their pins face the backs of the inner ones, and the rotation turns the macros' upright Metal4 supply pins parallel to the Metal5 straps that must cross them. So every macro stays in R0 or MX. If the frozen area is below 560,000 um2, one macro of each strip moves to a second row, in a different column from the others, behind its own 80 um pin channel. We check the outline against this rule at RTL freeze, for both revisions.
+A strip fits a 3:2 core down to a core width of 1,747 um, which is reached at about 560,000 um2 of routed cells. Both revisions have a core 2,045.28 um wide, so both hold both strips in R0 and MX with 149 um to spare on each side of the south strip and 169 um beside the north one. The shrunk middle band is 682 um high between the register channels and still holds the two two-port macros (137 um each). Below that width, the first plan turned each strip's west pair to the west edge. That does not fit: four rotated macros need 1,667 um of west edge, stacked two deep their pins face the backs of the inner ones, and the rotation turns the macros' upright Metal4 supply pins parallel to the Metal5 straps that must cross them. So every macro stays in R0 or MX. If a core were narrower than 1,747 um, one macro of each strip would move to a second row, in a different column from the others, behind its own 80 um pin channel. The check is the core width, so it holds for the shrunk die, which is not 3:2.
 
 Pins
 ~~~~
@@ -279,7 +279,7 @@ The north edge moves south until the placeable area (core less macros) shrinks b
    one eighth                                      =   240,249 um2
    depth            240,249 / 2,045.28             =    117.46 um
 
-The outline stays on the row and track grid, whose common step is 3.78 um (one row, nine Metal3 tracks), so the depth rounds up to 32 rows, 120.96 um, and the neighbour gets slightly more than its eighth. The flow derives the figure in one place (``shrink_depth`` in flow/lib/common.tcl, and the same sum in the floorplan script).
+The outline stays on the row and track grid, whose common step is 3.78 um (one row, nine Metal3 tracks), so the depth rounds up to 32 rows, 120.96 um, and the neighbour gets slightly more than its eighth. The flow derives the figure in one place, ``shrink_step`` in flow/lib/common.tcl, which the floorplan and the checks call.
 
 .. list-table::
    :header-rows: 1
