@@ -116,6 +116,27 @@ foreach inst [$block getInsts] {
   incr split_drivers
 }
 
+# Clock sinks on long wires
+# Legalization after the tree can put a register on the far side of a macro
+# from its clock buffer. In run 016 first_read_address[7] hung on a level-7
+# net 230 um round u_align_first, with 231 ps of slew at the slow corner
+# (186 ps at the typical one, against 150), while every other clock pin but
+# two stayed under 83 ps. Each clock pin over 100 ps gets a buffer beside it.
+set clock_pin_buffers 0
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [expr {1000 * max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= 100.0} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] - x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_clock_${round}_$clock_pin_buffers -net_name eco_clock_net_${round}_$clock_pin_buffers
+  puts [format "clock pin buffer on %s, %.0f ps" [get_full_name $pin] $slew]
+  incr clock_pin_buffers
+}
+
 # Repair
 # A net that the resizer adds or splits has no parasitics until it is
 # routed, since the SPEF cannot be mixed with the router's estimates, so
@@ -253,6 +274,7 @@ if {$final_views} {
 
 set handle [open $reports_dir/eco_$round.txt w]
 puts $handle "split clock drivers    $split_drivers"
+puts $handle "clock pin buffers      $clock_pin_buffers"
 puts $handle "rerouted nets          $changed"
 puts $handle "router violations      $violations"
 puts $handle "antenna violations     $antennas"
