@@ -1,7 +1,7 @@
 Wagtail-PIC design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan against the requirements added DR-28 to DR-32. Every finding below was folded into the plan (plan.rst) and the specification (interface.rst). The last column names the testbench run (``+test=NAME``), script or flow run that covers the finding.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan against the requirements added DR-28 to DR-32. A review of the first routed results against the requirements added R3-1 to R3-5, and a review of the shrunk revision's plan by concrete cases, by a reviewer who had only the requirements and the plan, added DR-33 to DR-40. Every finding below was folded into the plan (plan.rst) and the specification (interface.rst). The last column names the testbench run (``+test=NAME``), script or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,68 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The fallback for a small core turned the west pairs to the west edge. Four rotated macros need 1,667 um of edge, stacked pins face the backs of the inner macros, and rotation turns the upright Metal4 supply pins parallel to the Metal5 straps.
      - Every macro stays in R0 or MX. Below 560,000 um2 one macro of each strip moves to a second row behind its own pin channel.
      - outline check at RTL freeze, both revisions
+   * - R3-1
+     - high
+     - The routed result could not be rebuilt by make. Run 015's ECO rounds ran by hand in another build folder and were copied in.
+     - ``make eco`` runs all three rounds from 5_route.odb in the build folder, and ``make signoff`` builds both revisions from RTL to GDS in one command.
+     - run 016 (one ``make signoff`` from a clean clone) and the release run
+   * - R3-2
+     - medium
+     - A flow tool that exits without writing its output was not a failure of its stage. ECO round 2 of run 015 once ended so after ``check_power_grid``.
+     - flow/stage.sh removes a stage's outputs before it runs and fails the stage when any is missing afterwards, with the exit status and peak memory in the log.
+     - ``make check-stage-fails`` (a script that exits 0 and writes nothing), in CI
+   * - R3-3
+     - low
+     - The bench checked several outputs only when valid, though the specification fixes them in every cycle: ``hf_data`` and ``hf_start`` zero while ``hf_valid`` is low, the ``dp_`` fields holding the last result, ``axi_rdata`` zero while ``axi_rvalid`` is low, both responses OKAY, and each reset holding its own handshakes low.
+     - The testbench checks all of these levels at every ``clk`` edge in one monitor step from the first reset on, the AXI handshakes in every cycle from edge A + 2 of ``rst_axi_n``.
+     - every run, since the monitor runs at every edge; ``resets`` for the reset levels; ``backpressure``, ``bubbles`` and ``random`` for the east fields between samples (runs/017)
+   * - R3-4
+     - medium
+     - The insertion check fell back to the database's own extraction when the SPEF was older than the database, so run 015's ``make signoff`` judged insertion on other parasitics than the ECO's.
+     - The check reads the ECO stage's SPEF of each corner and fails when it is missing or its recorded database hash differs.
+     - ``make check-insertion-fails`` (stale and missing SPEF)
+   * - R3-5
+     - medium
+     - Sign-off margins of +39 ps setup and +47 ps hold on a less dense outline than the specification's.
+     - The base is rebuilt on the frozen outline (48%), with the ECO stage's fixes.
+     - run 016: +0.154 ns setup and +0.048 ns hold at sign-off, and the release run
+   * - DR-33
+     - medium
+     - The base placed its west and east pins up to y 952.81 um, beside the position of ``u_align_second`` in the shrunk revision, 121 um lower. Those pins would stand beside a macro there.
+     - The pin window ends 10 um below the shrunk position of ``u_align_second`` (453.57 to 831.68 um), and the floorplan check holds the base's pins below it.
+     - ``pins`` item of the floorplan check, ``make check-pins``
+   * - DR-34
+     - low
+     - Floorplan and Macro strips still gave trial-outline figures (117.5 um, 54.7%, a fence from x 1,264.80 um, a 300 um gap between the two-port macros).
+     - The figures of the frozen outline and the 120.96 um depth throughout the plan.
+     - plan.rst
+   * - DR-35
+     - medium
+     - The supply pins are the TopMetal1 straps, 120.96 um shorter in the shrunk revision, so a ``[frozen]`` table keeping pin shapes, and a pin comparison that fails on any difference, would fail on them.
+     - ``VDD`` and ``VSS`` join the ``dp_`` pins under ``[frozen]`` except, and the comparison script takes signal pins only.
+     - sign-off ``frozen`` on the shrunk revision, ``make check-pins``
+   * - DR-36
+     - low
+     - The depth was computed in two places, which could drift apart.
+     - One procedure (``shrink_step``) gives it to the floorplan and to the checks.
+     - ``outline/shrink`` item of the floorplan check
+   * - DR-37
+     - medium
+     - "55%" had no tolerance or direction, and 920,000 um2 at the shrunk outline is 54.9%. A check of at most 55% leaves 1,000 um2 for repair, one of at least 55% fails.
+     - The routed utilization is held to the target within half a point either way in both revisions.
+     - ``make check-final`` and ``check-utilization-fails``
+   * - DR-38
+     - medium
+     - The floorplan check held every die to 3:2, which the shrunk die (1.64 to 1) cannot meet.
+     - The shrunk die is held to the base's width and to the fewest 3.78 um steps that take one eighth of the placeable area.
+     - ``make ci-shrink`` (passes on the shrunk floorplan, fails on the base's)
+   * - DR-39
+     - medium
+     - At the base's density of 0.6 the band fence of the shrunk revision reaches x 886.56 um, past the core's centre, while the correlator and estimator take the whole loss of area.
+     - The shrunk revision's fence is sized at 0.69, the base's density scaled by the utilization (x 1,041.60 um).
+     - runs/018: the two trials at 0.6 routed worse than 0.69
+   * - DR-40
+     - high
+     - The shrunk plan left the timing at the new distances to the first global route, and the frozen netlist allows no new pipeline stage.
+     - A trial global route of the shrunk revision before detailed routing. It found the crossings of the two-port macros and a clock net detoured 3.6 mm, and the revision's router adjustments follow from it.
+     - runs/018, and the shrunk revision's sign-off

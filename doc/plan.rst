@@ -315,14 +315,14 @@ Every west, east and south pin keeps the base's coordinates exactly. The base fl
 Middle band and two-port macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The middle band, between the two register channels, loses the same 120.96 um, from 803.0 to 682.0 um. ``u_align_first`` stays where it is (y 306.60 to 443.57 um, MX), and ``u_align_second`` moves down with the north channel (y 841.68 to 978.65 um, R0), so the gap between their pin edges closes from 519.1 to 398.1 um. The band fence for the interpolator and combiner then spans y 449.82 to 835.38 um, and at the same density of 0.6 it reaches further west, to x 886.56 um instead of 1,170.24 um (1,189 um wide instead of 905).
+The middle band, between the two register channels, loses the same 120.96 um, from 803.0 to 682.0 um. ``u_align_first`` stays where it is (y 306.60 to 443.57 um, MX), and ``u_align_second`` moves down with the north channel (y 841.68 to 978.65 um, R0), so the gap between their pin edges closes from 519.1 to 398.1 um. The band fence for the interpolator and combiner then spans y 449.82 to 835.38 um. At the base's density of 0.6 it would reach x 886.56 um, past the core's centre and into the room of the correlator and estimator, which take the whole loss of area. So the shrunk revision sizes it at 0.69, the base's density scaled by the utilization, and it reaches x 1,041.60 um instead of 1,170.24 um (1,034 um wide instead of 905).
 
-So the band's longest nets grow by about 285 um in x while the north SRAMs come 121 um closer to the south ones. The centre loop (132 cycles) and the SRAM read paths are register to register within one cycle, so the distances change only wire delay. The north strip's read data reach the correlator over 121 um less wire, and the interpolator's west end is about 285 um further from the align buffers' pins. The revision's first global route shows whether those paths still meet the cycle.
+So the band's longest nets grow by about 130 um in x while the north SRAMs come 121 um closer to the south ones. The centre loop (132 cycles) and the SRAM read paths are register to register within one cycle, so the distances change only wire delay. The north strip's read data reach the correlator over 121 um less wire, and the interpolator's west end is about 130 um further from the align buffers' pins. A trial global route of the revision judged those paths before detailed routing (runs/018).
 
 Grid and routing
 ~~~~~~~~~~~~~~~~
 
-The power grid is built by the same script on the lower core. The TopMetal1 straps keep their x positions (every 75.6 um from the core's west edge) and lose 120.96 um of length, the ring follows the core, and the Metal5 straps over the SRAMs move with the north strip. The static drop should stay near the base's, because the straps are fed along their length by the chip's TopMetal2. At 54.9% the routing demand rises by about an eighth for the same nets, so global route is judged for overflow before detailed routing.
+The power grid is built by the same script on the lower core. The TopMetal1 straps keep their x positions (every 75.6 um from the core's west edge) and lose 120.96 um of length, the ring follows the core, and the Metal5 straps over the SRAMs move with the north strip. The static drop should stay near the base's, because the straps are fed along their length by the chip's TopMetal2. At 54.9% the routing demand per unit area rises by about a seventh for the same nets. Every north-south net must go round the two-port macros, in 121 um less height than in the base, and with the base's router adjustments the global router needed 60 rounds and detoured a clock net 3.6 mm round ``u_align_second`` (runs/018). The shrunk revision therefore routes with lighter adjustments (Metal2 0.5, Metal3 0.35, Metal4 and Metal5 0.1), with which the router converged in 19 rounds and kept launch and capture clocks within 0.2 ns.
 
 Budgets and checks
 ~~~~~~~~~~~~~~~~~~
