@@ -215,3 +215,36 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 0
      - 918,890
      - 45.0%
+   * - `016 <016-frozen-outline-clean-build.rst>`_ frozen outline, one ``make signoff`` from a clean clone
+     - 2026-12-25
+     - 09c839d
+     - GDS, ``make signoff``, SIGNOFF FAIL (one clock-pin slew)
+     - +0.154
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - 918,467
+     - 47.8%
+   * - `017 <017-bench-outputs-every-cycle.rst>`_ bench checks every cycle, mutants
+     - 2026-12-25
+     - 7fccaf7
+     - ``signoff --only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `018 <018-shrunk-global-route.rst>`_ shrunk revision, global-route trials
+     - 2026-12-25
+     - 70b9d95 and trials
+     - global route
+     - -2.137 (-1.923 with the chosen adjustments)
+     - -70.186
+     - -1.719 (-0.453)
+     - 0 after 60 rounds (19)
+     - 
+     - 
+     - 

@@ -1,0 +1,146 @@
+Wagtail-PIC integration
+=======================
+
+Wagtail-PIC is a flat hard block for IHP SG13G2, top cell ``wagtail``, running at 120 MHz. We deliver it in two revisions with the same netlist, ports and timing budgets. The base revision ``wagtail`` has a die of 2,105.76 x 1,406.16 um. The shrunk revision ``wagtail_shrink`` gives the Doppler processor to our north a strip of 120.96 um, so its die is 2,105.76 x 1,285.20 um. The function and the ports are in interface.rst, and the floorplan in plan.rst.
+
+Views
+-----
+
+``make views`` writes each revision's views into build/REVISION/views/, from the final database and the parasitics extracted from it. ``make check-views`` reads each one back with the tool that integration would use and fails when a read fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Read back by
+   * - Layout
+     - build/REVISION/6_final.gds
+     - the sign-off DRC and LVS runs
+   * - Abstract
+     - REVISION.lef (outline, signal pins on Metal2 and Metal3, supply pins on TopMetal1, obstructions on Metal1 to Metal5)
+     - OpenROAD with the kit's technology LEF: size equal to the die, every port a pin of its direction, supply pins, obstruction layers
+   * - Timing models
+     - REVISION_slow.lib, REVISION_typ.lib, REVISION_fast.lib
+     - OpenSTA: every port, and an arc from ``clk`` for every timed port
+   * - Netlist
+     - REVISION.v
+     - 
+   * - Parasitics
+     - REVISION_slow.spef, REVISION_typ.spef, REVISION_fast.spef
+     - 
+   * - Constraints
+     - func.sdc, shift.sdc, with the port budgets written out as numbers
+     - 
+
+Each timing model is written in an OpenSTA session of its own with one corner loaded, because with two corners loaded the fast model took the slow corner's clock-to-output times. The models are written without the SDC's driving cell, which would otherwise be counted once in the model and again at the top. The models hold the functional mode only.
+
+The AXI ports are timed against ``clk`` in the models, because a timing model holds no internal generated clock. The block launches and captures them only on the ``clk`` edges that end a cycle with ``clk_axi_en`` high, so the chip times ``axi_*`` as paths of its own ``clk_axi`` (two ``clk`` cycles), with the models' arcs as the block's share.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal (1.08 V at the slow corner). Their pins are the vertical TopMetal1 straps over the core, 2.2 um wide at a 75.6 um pitch (the first 13.6 um from the core's west edge), and the TopMetal1 ring 4.5 um outside the core, 5 um wide. TopMetal2 belongs to the chip and is not used inside the block. The chip's horizontal TopMetal2 grid must cross the straps and land TopVia2 on each one it crosses, so that the straps are fed along their length and not only at the ring. With only the ring fed, the north and south sides of the ring would carry the whole current, about 4% of drop.
+
+Sign-off's static analysis, with the straps fed where TopMetal2 crosses them, gives FIGURE_IR of drop inside the block at FIGURE_POWER of workload power (typical corner). The chip adds this to its own grid's drop against its budget.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Notes
+   * - ``clk``
+     - port ``clk``
+     - 8.333 ns (120 MHz)
+     - Core clock. The block's tree balances every register and SRAM clock pin to it.
+   * - ``clk_axi``
+     - ``clk`` gated inside the block by ``clk_axi_en``
+     - 16.667 ns
+     - ``clk_axi_en`` is the chip divider's phase, high in each ``clk`` cycle that ends on a ``clk_axi`` rising edge, with an input budget of 3.75 ns.
+   * - ``clk_shift``
+     - port ``clk`` in test mode
+     - 40 ns (25 MHz)
+     - Scan shift and capture.
+
+The chip balances its clock network at 3.0 ns, and no clock pin of the block may arrive later. The measured insertion delay from the ``clk`` pin (``make check-insertion``, on the ECO stage's SPEF of each corner):
+
+FIGURE_INSERTION
+
+Resets
+------
+
+``rst_n`` (core) and ``rst_axi_n`` (bus, shared with the AXI master) are active low and asynchronous at the pins. Each passes a two-flop synchronizer on ``clk``, so both are asserted and released on ``clk`` edges. Each must be low for at least 4 rising edges of ``clk``, with the clocks running. In test mode the synchronizers are bypassed, and both resets must be applied after ``test_mode`` falls. The reset pins are bounded by a maximum delay of 8.333 ns to the synchronizers, with no hold relation.
+
+Port budgets
+------------
+
+Budgets are the delay outside the block, counted from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - West, ``bf_data``, ``bf_valid``, ``bf_start``, ``bf_second`` in, ``bf_ready`` out
+     - ``clk``
+     - 5.4 ns
+     - 5.4 ns
+   * - East, ``hf_ready`` in, ``hf_data``, ``hf_valid``, ``hf_start`` out
+     - ``clk``
+     - 3.75 ns
+     - 3.75 ns
+   * - North, ``dp_*`` out
+     - ``clk``
+     - 
+     - 3.3 ns
+   * - South, ``axi_*``
+     - ``clk_axi``
+     - 7.5 ns
+     - 7.5 ns
+   * - South, ``clk_axi_en``
+     - ``clk``
+     - 3.75 ns
+     - 
+   * - Every port in shift mode
+     - ``clk_shift``
+     - 10 ns
+     - 10 ns
+
+Every input is driven by an ``sg13g2_buf_4`` and every output loads 10 fF in the block's sign-off. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns, with a 5% derate on cells and nets.
+
+Scan
+----
+
+The block has eight scan chains of 864 and 865 flops, from ``scan_in[7:0]`` to ``scan_out[7:0]``, with four lockup latches where a chain passes between clock-gate branches. ``test_mode`` high bypasses the reset synchronizers and holds the ``clk_axi`` gate open, and ``scan_en`` high shifts the chains and opens every functional clock gate. Shift and capture run at 25 MHz on ``clk``. Each ``scan_out`` is gated by ``scan_en`` and reads low in functional mode. The SRAM macros are not in the chains. Both test inputs must be low in functional operation.
+
+Shrunk revision
+---------------
+
+The shrunk revision is the same synthesized netlist, placed, stitched, clocked and routed again on the lower outline.
+
+- The north edge is 120.96 um lower. Width, south edge and core margin are unchanged.
+- The ``dp_`` pins keep their x positions, order and layer, 120.96 um lower. Every west, east and south pin keeps the base's coordinates exactly (``make check-pins``).
+- The supply straps keep their x positions and are 120.96 um shorter.
+- Port budgets, clocks, resets and scan are unchanged. The scan chains are restitched, so the flops' order in each chain differs from the base's.
+- Its own figures are below.
+
+Figures
+-------
+
+FIGURE_TABLE
+
+Pins
+----
+
+The pin tables are generated from each revision's final database by ``make pin-table`` (flow/pin_table.tcl).
+
+.. include:: pins_wagtail.rst
+
+.. include:: pins_wagtail_shrink.rst
