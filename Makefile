@@ -215,8 +215,11 @@ check-final-fails: check-gds-fails check-insertion-fails check-utilization-fails
 # measure. After the base floorplan the two revisions build and sign off side
 # by side, each with its log in build/signoff_<revision>.log. Each part runs
 # even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_RECORD=1 first writes runs/signoff.csv in a run of its own, since
+# signoff compares a --release run with the record and refuses both at once.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD ?=
 REVISION_STEPS := check-scan-final check-insertion check-final check-final-fails layout-picture views check-views check-views-fails
 signoff:
 	@mkdir -p build; status=0; \
@@ -233,7 +236,12 @@ signoff-revision: $(BUILD_DIR)/6_final.gds
 	for step in $(REVISION_STEPS); do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
 	done; \
-	echo "== signoff run"; \
+	if [ -n "$(SIGNOFF_RECORD)" ]; then \
+	  echo "== signoff run --record"; \
+	  $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(DESIGN)_record > $(LOG_DIR)/signoff_record.txt 2>&1 || status=1; \
+	  grep -E '^(FAIL|OPEN|ERROR|SIGNOFF) ' $(LOG_DIR)/signoff_record.txt || tail -n 30 $(LOG_DIR)/signoff_record.txt; \
+	fi; \
+	echo "== signoff run $(SIGNOFF_FLAGS)"; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) > $(LOG_DIR)/signoff.txt 2>&1 || status=1; \
 	grep -E '^(FAIL|OPEN|ERROR|SIGNOFF) ' $(LOG_DIR)/signoff.txt || tail -n 30 $(LOG_DIR)/signoff.txt; \
 	exit $$status

@@ -42,7 +42,7 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal (1.08 V at the slow corner). Their pins are the vertical TopMetal1 straps over the core, 2.2 um wide at a 75.6 um pitch (the first 13.6 um from the core's west edge), and the TopMetal1 ring 4.5 um outside the core, 5 um wide. TopMetal2 belongs to the chip and is not used inside the block. The chip's horizontal TopMetal2 grid must cross the straps and land TopVia2 on each one it crosses, so that the straps are fed along their length and not only at the ring. With only the ring fed, the north and south sides of the ring would carry the whole current, about 4% of drop.
 
-Sign-off's static analysis, with the straps fed where TopMetal2 crosses them, gives FIGURE_IR of drop inside the block at FIGURE_POWER of workload power (typical corner). The chip adds this to its own grid's drop against its budget.
+Sign-off's static analysis, with the straps fed where TopMetal2 crosses them, gives 0.104% (1.24 mV) of drop inside the base revision at 69.2 mW of workload power (typical corner, run 019). The chip adds this to its own grid's drop against its budget.
 
 Clocks
 ------
@@ -69,7 +69,31 @@ Clocks
 
 The chip balances its clock network at 3.0 ns, and no clock pin of the block may arrive later. The measured insertion delay from the ``clk`` pin (``make check-insertion``, on the ECO stage's SPEF of each corner):
 
-FIGURE_INSERTION
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, earliest to latest
+     - ``clk``, mean
+     - ``clk_axi``, mean
+     - Clock-pin slew, at most
+   * - slow (1.08 V, 125 C)
+     - 1.044 to 1.936 ns
+     - 1.637 ns
+     - 1.647 ns
+     - 82 ps
+   * - typical (1.2 V, 25 C)
+     - 0.614 to 1.224 ns
+     - 1.018 ns
+     - 1.020 ns
+     - 57 ps
+   * - fast (1.32 V, -40 C)
+     - 0.417 to 0.891 ns
+     - 0.712 ns
+     - 0.698 ns
+     - 43 ps
+
+These are the base revision's figures (run 019). The port budgets count from the mean arrival, so the chip sees the block's ports as if clocked about 1.6 ns after its own ``clk`` pin at the slow corner.
 
 Resets
 ------
@@ -134,7 +158,29 @@ The shrunk revision is the same synthesized netlist, placed, stitched, clocked a
 Figures
 -------
 
-FIGURE_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base ``wagtail`` (run 019, signed off)
+     - Shrunk ``wagtail_shrink`` (run 019, not signed off)
+   * - Die
+     - 2,105.76 x 1,406.16 um
+     - 2,105.76 x 1,285.20 um
+   * - Setup at the slow corner
+     - +0.132 ns
+     - -1.773 ns after the first ECO round
+   * - Hold at the fast corner
+     - +0.057 ns
+     - +0.051 ns after the first ECO round
+   * - Utilization (standard cells over core less macros)
+     - 47.8%
+     - 54.7%
+   * - Workload power, static IR drop
+     - 69.2 mW, 0.104%
+     - not measured
+
+The shrunk revision's views are not built yet, because its ECO stage had not finished at release 1.0 (runs/019).
 
 Pins
 ----

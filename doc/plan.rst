@@ -338,12 +338,14 @@ Global routing and its repair form one stage (5_1_grt.odb), and detailed routing
 
 The last repairs run as an ECO stage on the routed database (flow/lib/eco.tcl), in three rounds. Each round's parasitics are extracted the way sign-off extracts them: the kit's OpenRCX rules, the technology LEF's cut resistances, and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The platform's own rules read 0.36 ns more setup slack than sign-off did in run 012, while this extraction gives sign-off's figure.
 
-The first round splits every clock driver with more than 8 loads and runs the resizer's design, setup and hold repairs. A net that the resizer adds has no parasitics until it is routed, because the SPEF cannot be mixed with the router's estimates, so the first round's new buffers can end up on long wires that it never saw. The second round, on a fresh extraction, therefore resizes cells for setup and buffers only what still breaks a slew or capacitance limit, with ``sg13g2_buf_4`` as the smallest buffer. A driver that still breaks one then gets an ``sg13g2_buf_8`` beside it, and an input port net that drives a hold delay cell more than 100 um from its pin gets a port buffer in front of that cell. The south pins sit at the end of a 190 um gap without rows, and a delay cell's small input gate at the end of that much Metal2 breaks the antenna ratio. The third round repairs only hold, which the second round's driver buffers can take from a path into an SRAM input. Each round reroutes every net whose pins changed or moved.
+The first round splits every clock driver with more than 8 loads and runs the resizer's design, setup and hold repairs. A net that the resizer adds has no parasitics until it is routed, because the SPEF cannot be mixed with the router's estimates, so the first round's new buffers can end up on long wires that it never saw. The second round, on a fresh extraction, therefore resizes cells for setup and buffers only what still breaks a slew or capacitance limit, with ``sg13g2_buf_4`` as the smallest buffer. A driver that still breaks one then gets an ``sg13g2_buf_8`` beside it, and an input port net that drives a hold delay cell more than 100 um from its pin gets a port buffer in front of that cell. The south pins sit at the end of a 190 um gap without rows, and a delay cell's small input gate at the end of that much Metal2 breaks the antenna ratio. The third round repairs only hold, which the second round's driver buffers can take from a path into an SRAM input. Each round reroutes every net whose pins changed or moved. Before its repairs, each round also puts a buffer beside every clock pin whose slew at the slow corner is over 100 ps. Legalization after the tree can leave a register on the far side of a macro from its clock buffer, and in run 016 one such pin read 186 ps at the typical corner against sign-off's 150 ps.
+
+Every stage runs through flow/stage.sh, which removes the stage's outputs first and fails the stage when the tool fails or leaves an output unwritten, so a tool that exits early cannot pass on an older database. The insertion check and the timing models read the ECO stage's own SPEF, whose recorded database hash must match.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 41f39a2, with ``LAG_COUNT`` 7. The routed runs call for no RTL change. Runs 013 to 015 meet setup and hold at every corner in both modes under sign-off (run 015: setup +0.039 ns at the slow corner, hold +0.047 ns at the fast one). The worst paths of the trial route, the issue bank's select in ``combiner_out`` and the correlator's operand fan-out, are repaired in the layout, and what remained at sign-off was wiring, not logic depth. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with that reason. Coverage is part of CI from the freeze on.
+The RTL is frozen at commit 41f39a2, with ``LAG_COUNT`` 7. The routed runs call for no RTL change. On the frozen outline the base meets setup and hold at every corner in both modes under sign-off (run 019: setup +0.132 ns at the slow corner, hold +0.057 ns at the fast one). The worst paths of the trial route, the issue bank's select in ``combiner_out`` and the correlator's operand fan-out, are repaired in the layout, and what remains at sign-off is wiring, not logic depth. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with that reason. Coverage is part of CI from the freeze on.
 
 Verification
 ------------

@@ -248,3 +248,25 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 
      - 
      - 
+   * - `019 <019-release.rst>`_ release run, base
+     - 2026-12-25
+     - c50e344
+     - GDS, views, ``signoff --release``, SIGNOFF PASS
+     - +0.132
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - 918,564
+     - 47.8%
+   * - `019 <019-release.rst>`_ release run, shrunk revision
+     - 2026-12-25
+     - c50e344
+     - first ECO round
+     - -1.773 (flow extraction)
+     - -4.988
+     - +0.051
+     - 0
+     - 0
+     - 915,833
+     - 54.7%
