@@ -1,5 +1,5 @@
 018: The shrunk revision up to global route
-==========================================
+===========================================
 
 The shrunk revision's first build ran under make from the base's netlist and floorplan pins of run 016 (build/wagtail_shrink, 8 threads). Its floorplan lowers the north edge by 120.96 um (core 2,045.28 x 1,224.72 um, die 2,105.76 x 1,285.20 um), and all 187 signal pins matched the base's under the plan's rule. Placement and scan went as in the base: 51.3% placed, 52.0% stitched, all 636 channel registers in their channels. The tree read -0.119 ns of setup and +0.013 ns of hold.
 
