@@ -22,6 +22,17 @@ set base_pins $build_dir/base_pins.txt
 # of the correlator and estimator, which take the whole loss of area. At 0.69,
 # the base's figure scaled by the utilization (54.9 over 47.9), it grows 129 um.
 set band_density 0.69
+# The base fences the interpolator and combiner alone. Its global placer then
+# keeps the align buffer's cells out of the band, and so puts the write
+# registers of u_align_second, with the pairing registers and gates that feed
+# them, above that macro, on the far side from its pins; pull_into_channels
+# moves the registers into the channel below and leaves their input gates
+# above. In the shrunk revision of run 019 the router took those gates'
+# outputs round the macro, 0.39 pF on an sg13g2_o21ai_1, and the first ECO
+# round left -1.773 ns on them. Here the align buffer is fenced into the band
+# too, so its logic lies on the pin side of both macros, and the fence reaches
+# 195 um further west.
+set band_units {combiner_out interpolator align_buffer}
 
 # Global routing
 # Over the two-port macros every north-south net must go round, and at 55 %
