@@ -200,13 +200,15 @@ check-gds-fails: $(BUILD_DIR)/6_final.gds
 	@grep -q '^FAIL layers/TopMetal2 1 shapes' $(LOG_DIR)/check_gds_broken.log || { echo "check_gds failed, but not on TopMetal2"; cat $(LOG_DIR)/check_gds_broken.log; exit 1; }
 	@echo "check_gds fails on a GDS with a TopMetal2 box, as it must"
 
-# The routed utilization must fail against the shrunk revision's 55 %.
+# The routed utilization must fail against the other revision's limit:
+# the base's 48 % for the shrunk revision, the shrunk revision's 55 % for the base.
+OTHER_UTILIZATION := $(if $(filter wagtail_shrink,$(DESIGN)),48,55)
 check-utilization-fails: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(LOG_DIR)
-	@if CHECK_DB=$(BUILD_DIR)/6_final.odb UTILIZATION_BAND=0.5 UTILIZATION_LIMIT=55 $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_final_band.log 2>&1 || \
+	@if CHECK_DB=$(BUILD_DIR)/6_final.odb UTILIZATION_BAND=0.5 UTILIZATION_LIMIT=$(OTHER_UTILIZATION) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_final_band.log 2>&1 || \
 	    ! grep -q '^FAIL utilization' $(LOG_DIR)/check_final_band.log; then \
-	  echo "check_floorplan did not fail the routed utilization against 55 +/- 0.5 %"; exit 1; fi
-	@echo "check_floorplan fails the routed utilization against 55 +/- 0.5 %, as it must"
+	  echo "check_floorplan did not fail the routed utilization against $(OTHER_UTILIZATION) +/- 0.5 %"; exit 1; fi
+	@echo "check_floorplan fails the routed utilization against $(OTHER_UTILIZATION) +/- 0.5 %, as it must"
 
 check-final-fails: check-gds-fails check-insertion-fails check-utilization-fails
 
