@@ -317,6 +317,8 @@ Middle band and two-port macros
 
 The middle band, between the two register channels, loses the same 120.96 um, from 803.0 to 682.0 um. ``u_align_first`` stays where it is (y 306.60 to 443.57 um, MX), and ``u_align_second`` moves down with the north channel (y 841.68 to 978.65 um, R0), so the gap between their pin edges closes from 519.1 to 398.1 um. The band fence for the interpolator and combiner then spans y 449.82 to 835.38 um. At the base's density of 0.6 it would reach x 886.56 um, past the core's centre and into the room of the correlator and estimator, which take the whole loss of area. So the shrunk revision sizes it at 0.69, the base's density scaled by the utilization, and it reaches x 1,041.60 um instead of 1,170.24 um (1,034 um wide instead of 905).
 
+The shrunk revision also fences the align buffer's logic into the band. The fence is exclusive, so in the base the global placer keeps the align buffer's cells out of it and puts the write registers of ``u_align_second``, with the pairing registers (``held_sample``) and gates that feed them, in the north register channel, above the macro, on the far side from its pins. After global placement the registers move into the channel below the macro, but their input gates stay above. In the base that net still met timing (run 019). In the shrunk revision of run 019 the router took those gates' outputs round the 703 um wide macro, 0.39 pF on an ``sg13g2_o21ai_1``, and the first ECO round left -1.773 ns on them. With the align buffer inside the fence (its registers, and the gates that only they use), those cells lie on the pin side of both macros, and the fence, at the same density of 0.69, reaches x 846.72 um. A global route of the revision (runs/020) read -0.086 ns after repair, on one endpoint in the correlator, where run 019 read -1.753 ns on the align buffer's write data. The base keeps its two-unit fence, with which it is signed off.
+
 So the band's longest nets grow by about 130 um in x while the north SRAMs come 121 um closer to the south ones. The centre loop (132 cycles) and the SRAM read paths are register to register within one cycle, so the distances change only wire delay. The north strip's read data reach the correlator over 121 um less wire, and the interpolator's west end is about 130 um further from the align buffers' pins. A trial global route of the revision judged those paths before detailed routing (runs/018).
 
 Grid and routing
@@ -338,7 +340,7 @@ Global routing and its repair form one stage (5_1_grt.odb), and detailed routing
 
 The last repairs run as an ECO stage on the routed database (flow/lib/eco.tcl), in three rounds. Each round's parasitics are extracted the way sign-off extracts them: the kit's OpenRCX rules, the technology LEF's cut resistances, and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The platform's own rules read 0.36 ns more setup slack than sign-off did in run 012, while this extraction gives sign-off's figure.
 
-The first round splits every clock driver with more than 8 loads and runs the resizer's design, setup and hold repairs. A net that the resizer adds has no parasitics until it is routed, because the SPEF cannot be mixed with the router's estimates, so the first round's new buffers can end up on long wires that it never saw. The second round, on a fresh extraction, therefore resizes cells for setup and buffers only what still breaks a slew or capacitance limit, with ``sg13g2_buf_4`` as the smallest buffer. A driver that still breaks one then gets an ``sg13g2_buf_8`` beside it, and an input port net that drives a hold delay cell more than 100 um from its pin gets a port buffer in front of that cell. The south pins sit at the end of a 190 um gap without rows, and a delay cell's small input gate at the end of that much Metal2 breaks the antenna ratio. The third round repairs only hold, which the second round's driver buffers can take from a path into an SRAM input. Each round reroutes every net whose pins changed or moved. Before its repairs, each round also puts a buffer beside every clock pin whose slew at the slow corner is over 100 ps. Legalization after the tree can leave a register on the far side of a macro from its clock buffer, and in run 016 one such pin read 186 ps at the typical corner against sign-off's 150 ps.
+The first round splits every clock driver with more than 8 loads and runs the resizer's design, setup and hold repairs. A net that the resizer adds has no parasitics until it is routed, because the SPEF cannot be mixed with the router's estimates, so the first round's new buffers can end up on long wires that it never saw. The second round, on a fresh extraction, therefore resizes cells for setup and buffers only what still breaks a slew or capacitance limit, with ``sg13g2_buf_4`` as the smallest buffer. Sizing cannot mend a gate that has no larger size and drives a long wire, so before it the second round puts an ``sg13g2_buf_4`` beside the driver of every combinational stage slower than 0.5 ns on the worst path to each endpoint that fails setup. The buffer then drives the whole wire, and the next extraction times it. A driver that still breaks one then gets an ``sg13g2_buf_8`` beside it, and an input port net that drives a hold delay cell more than 100 um from its pin gets a port buffer in front of that cell. The south pins sit at the end of a 190 um gap without rows, and a delay cell's small input gate at the end of that much Metal2 breaks the antenna ratio. The third round repairs only hold, which the second round's driver buffers can take from a path into an SRAM input. Each round reroutes every net whose pins changed or moved. Before its repairs, each round also puts a buffer beside every clock pin whose slew at the slow corner is over 100 ps. Legalization after the tree can leave a register on the far side of a macro from its clock buffer, and in run 016 one such pin read 186 ps at the typical corner against sign-off's 150 ps.
 
 Every stage runs through flow/stage.sh, which removes the stage's outputs first and fails the stage when the tool fails or leaves an output unwritten, so a tool that exits early cannot pass on an older database. The insertion check and the timing models read the ECO stage's own SPEF, whose recorded database hash must match.
 

@@ -151,6 +151,40 @@ if {$round == 1} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 if {$round == 2} {
+  # Slow stages on failing paths
+  # Sizing cannot mend a gate that has no larger size and drives a long
+  # wire: in run 021 the shrunk revision's second round left -0.068 ns on
+  # u_align_buffer.second_read_enable_q, whose path had an sg13g2_nand4_1
+  # driving 53 fF over 214 um (0.86 ns at the slow corner). On each endpoint
+  # that fails setup on the extracted wires, the worst path's combinational
+  # stages slower than 0.5 ns get an sg13g2_buf_4 beside their driver, which
+  # then drives the whole wire, as the driver buffers below do.
+  set slow_stages [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+    set previous {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne {} && [get_property $pin direction] eq "output"} {
+        set delay [expr {$arrival - $previous}]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && $delay > 0.5 && ![[[$iterm getInst] getMaster] isSequential] && [$iterm getNet] ne "NULL"} {
+          dict set slow_stages [[$iterm getNet] getName] [list [lrange [$iterm getAvgXY] 1 2] [get_full_name $pin] $delay]
+        }
+      }
+      set previous $arrival
+    }
+  }
+  set count 0
+  dict for {name stage} $slow_stages {
+    lassign $stage xy pin_name delay
+    lassign $xy x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [timing_net $name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_stage_$count -net_name eco_stage_net_$count
+    puts [format "stage buffer eco_stage_%d after %s, %.3f ns" $count $pin_name $delay]
+    incr count
+  }
+
   set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
   repair_design
   unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
