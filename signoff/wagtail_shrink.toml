@@ -20,13 +20,16 @@ max = 2706324
 
 # Between the revisions only the ports and the pins hold. The dp_ pins move
 # down with the north edge in the same order, so they keep their edge and
-# order but not their shapes, and the supply straps get shorter. Placement, tree, scan chains and routing are
-# redone, so netlist, logic, placement and clock tree are not compared.
+# order but not their shapes. The supply straps get shorter too, but the pin
+# comparison reads signal pins only, and an except name that matches no
+# change fails, so VDD and VSS are not listed. Placement, tree, scan chains
+# and routing are redone, so netlist, logic, placement and clock tree are not
+# compared.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order"]
-except = ["dp_*", "VDD", "VSS"]
-reason = "the dp_ pins follow the north edge 120.96 um down, in the base's order and x, and the supply pins are the TopMetal1 straps, which keep their x and lose 120.96 um of length"
+except = ["dp_*"]
+reason = "the dp_ pins follow the north edge 120.96 um down, in the base's order and x"
 
 # Modes, the functional one first
 [[mode]]
