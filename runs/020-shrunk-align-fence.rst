@@ -37,3 +37,27 @@ Each trial ran the stage scripts outside make from run 019's shrunk floorplan in
      - The gates did not follow: all ``held_sample`` registers and ``_128525_`` stayed above the macro. Stopped after the tree.
 
 Trial A became the shrunk revision's setting (flow/wagtail_shrink/setup.tcl, commit 6cb7c47). The base keeps its two-unit fence, with which it is signed off. Run 021 builds it under make.
+
+Second ECO round with stage buffers
+-----------------------------------
+
+Run 021 (the first ``make signoff`` with trial A's setting) left the shrunk revision at -0.068 ns after its second ECO round, on ``u_align_buffer.second_read_enable_q``:
+
+.. code-block:: none
+
+     2    0.053    0.992    0.861    8.584 v _136375_/Y (sg13g2_nand4_1)
+     1    0.075    0.615    0.809    9.393 ^ _136411_/Y (sg13g2_a21oi_2)
+                   0.616    0.015    9.407 ^ u_align_buffer.second_read_enable_q$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+
+The ``sg13g2_nand4_1`` at (931, 684) um drives 214 um to the ``sg13g2_a21oi_2`` at (1,145, 699) um, which drives 354 um to the register in the channel below ``u_align_second``. Neither gate has a larger size, so the round's sizing could not mend them, though its own timing read +0.09 ns before the reroute. The second round now puts an ``sg13g2_buf_4`` beside the driver of each combinational stage slower than 0.5 ns on the worst path to every endpoint that fails setup (flow/lib/eco.tcl, commit 1ccec08). Rerun from run 021's first-round database, outside make with 4 threads:
+
+.. code-block:: none
+
+   stage buffer eco_stage_0 after _136375_/Y, 0.861 ns
+   stage buffer eco_stage_1 after _136411_/Y, 0.798 ns
+   nets to reroute: 265
+   after round 2 (extracted):   setup: worst slack 0.056 ns, total negative slack 0.000 ns
+                                hold:  worst slack 0.050 ns, total negative slack 0.000 ns
+   after round 3 (final):       setup: worst slack 0.056 ns   hold: worst slack 0.063 ns
+
+The base meets setup after its first round (+0.089 ns on round 2's extraction in runs 019 and 021), so the rule finds no failing endpoint there and leaves it as it was.
