@@ -270,3 +270,25 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 0
      - 915,833
      - 54.7%
+   * - `020 <020-shrunk-align-fence.rst>`_ shrunk revision, align buffer in the band fence (trials)
+     - 2026-12-25
+     - 6cb7c47, 1ccec08
+     - global route; second and third ECO rounds on run 021's first
+     - -0.086 at global route; +0.056 after the ECO (flow extraction)
+     - -0.086; 0.000
+     - -0.056; +0.063
+     - 0
+     - 0
+     - 
+     - 52.1% stitched
+   * - `021 <021-first-make-signoff-both.rst>`_ first make signoff of both revisions, shrunk revision
+     - 2026-12-25
+     - 6cb7c47
+     - GDS, views, ``signoff --record``, SIGNOFF FAIL (frozen; slack open)
+     - -0.068
+     - -0.068
+     - +0.061
+     - 0
+     - 0
+     - 919,220
+     - 54.9%

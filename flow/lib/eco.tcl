@@ -38,6 +38,41 @@ proc timing_net {name} {
   fail "no timing net for $name"
 }
 
+# Electrical leftovers
+# repair_design left two such nets of run 014 as they were. A driver that
+# still breaks a slew or capacitance limit on the extracted wires gets an
+# sg13g2_buf_8 beside it, which takes the whole wire. The buffers are named
+# PREFIX_N.
+proc buffer_electrical_drivers {prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  tee -quiet -variable checks "report_check_types -max_slew -max_capacitance -violators"
+  set drivers [dict create]
+  foreach line [split $checks \n] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set drivers [$net getName] [lrange [$other getAvgXY] 1 2]
+      }
+    }
+  }
+  set count 0
+  dict for {name xy} $drivers {
+    lassign $xy x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [timing_net $name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    puts "driver buffer ${prefix}_$count on $name"
+    incr count
+  }
+}
+
 set run_times {}
 set stage_start [clock seconds]
 
@@ -218,40 +253,18 @@ if {$round == 2} {
     }
   }
 
-  # Electrical leftovers
-  # repair_design left two such nets of run 014 as they were. A driver that
-  # still breaks a slew or capacitance limit on the extracted wires gets an
-  # sg13g2_buf_8 beside it, which takes the whole wire.
-  tee -quiet -variable checks "report_check_types -max_slew -max_capacitance -violators"
-  set drivers [dict create]
-  foreach line [split $checks \n] {
-    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
-      continue
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        dict set drivers [$net getName] [lrange [$other getAvgXY] 1 2]
-      }
-    }
-  }
-  set count 0
-  dict for {name xy} $drivers {
-    lassign $xy x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [timing_net $name] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_drive_$count -net_name eco_drive_net_$count
-    puts "driver buffer eco_drive_$count on $name"
-    incr count
-  }
+  buffer_electrical_drivers eco_drive
 }
 
-# Round 3 only repairs hold, which round 2's driver buffers took from their
+# Round 3 repairs hold, which round 2's driver buffers took from their
 # paths: the one on u_store_l1_even's A_DIN[27] left its SRAM hold at -0.047
-# ns in run 015's first pass.
+# ns in run 015's first pass. Round 2's reroute can break a limit anew: in
+# run 022 the shrunk revision's u_store_l3_even read 596 ps of slew on
+# A_DIN[24] against 595 and 67.6 fF on A_DOUT[10] against 64 after it, so
+# round 3 first buffers the drivers of what breaks a limit.
+if {$round == 3} {
+  buffer_electrical_drivers eco_drive_3
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 report_timing eco_${round}_repair
 legalize
