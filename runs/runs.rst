@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something, with its record. Timing is setup at the slow corner in ``func``, with scan flops, 5% derate and 0.25 ns uncertainty, ideal clocks up to placement and the built tree after it. From run 012 on, routed figures are sign-off's, or the flow's own extraction done the same way where the record says so. Placement figures use the placement estimate and trial-route figures the global router's parasitics. Utilization is the plan's, standard-cell area over the core less the macros. The DRC count is the router's own; no DRC deck has run yet.
+Each run that decided something, with its record. Timing is setup at the slow corner in ``func``, with scan flops, 5% derate and 0.25 ns uncertainty, ideal clocks up to placement and the built tree after it. From run 012 on, routed figures are sign-off's, or the flow's own extraction done the same way where the record says so. Placement figures use the placement estimate and trial-route figures the global router's parasitics. Utilization is the plan's, standard-cell area over the core less the macros. The DRC column is the router's count; sign-off's DRC deck ran from run 012 on, where the record says so.
 
 .. list-table::
    :header-rows: 1
@@ -291,4 +291,26 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 0
      - 0
      - 919,220
+     - 54.9%
+   * - `022 <022-recording-run.rst>`_ clean clone, both revisions, recording runs: base
+     - 2026-12-25
+     - 1aa4a24
+     - GDS, views, ``signoff --record``, SIGNOFF PASS
+     - +0.132
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - 918,564
+     - 47.8%
+   * - `022 <022-recording-run.rst>`_ clean clone, both revisions, recording runs: shrunk revision
+     - 2026-12-25
+     - 1aa4a24
+     - GDS, views, ``signoff --record``, SIGNOFF FAIL (electrical, two SRAM pins)
+     - +0.056
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 919,307
      - 54.9%
