@@ -42,7 +42,7 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal (1.08 V at the slow corner). Their pins are the vertical TopMetal1 straps over the core, 2.2 um wide at a 75.6 um pitch (the first 13.6 um from the core's west edge), and the TopMetal1 ring 4.5 um outside the core, 5 um wide. TopMetal2 belongs to the chip and is not used inside the block. The chip's horizontal TopMetal2 grid must cross the straps and land TopVia2 on each one it crosses, so that the straps are fed along their length and not only at the ring. With only the ring fed, the north and south sides of the ring would carry the whole current, about 4% of drop.
 
-Sign-off's static analysis, with the straps fed where TopMetal2 crosses them, gives 0.104% (1.24 mV) of drop inside the base revision at 69.2 mW of workload power (typical corner, run 019). The chip adds this to its own grid's drop against its budget.
+Sign-off's static analysis, with the straps fed where TopMetal2 crosses them, gives 0.104% (1.24 mV) of drop inside the base revision at 69.2 mW of workload power, and 0.106% (1.28 mV) inside the shrunk revision at 69.2 mW (typical corner, run 023). The chip adds this to its own grid's drop against its budget.
 
 Clocks
 ------
@@ -93,7 +93,7 @@ The chip balances its clock network at 3.0 ns, and no clock pin of the block may
      - 0.698 ns
      - 43 ps
 
-These are the base revision's figures (run 019). The port budgets count from the mean arrival, so the chip sees the block's ports as if clocked about 1.6 ns after its own ``clk`` pin at the slow corner.
+These are the base revision's figures (run 023). In the shrunk revision the latest ``clk`` arrival is 2.056 ns at the slow corner, and clock-pin slew is at most 98 ps at the slow corner and 66 ps at the typical one (run 023). The port budgets count from the mean arrival, so the chip sees the block's ports as if clocked about 1.6 ns after its own ``clk`` pin at the slow corner.
 
 Resets
 ------
@@ -162,25 +162,25 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - Base ``wagtail`` (run 019, signed off)
-     - Shrunk ``wagtail_shrink`` (run 019, not signed off)
+     - Base ``wagtail`` (run 023, signed off)
+     - Shrunk ``wagtail_shrink`` (run 023, signed off)
    * - Die
      - 2,105.76 x 1,406.16 um
      - 2,105.76 x 1,285.20 um
    * - Setup at the slow corner
      - +0.132 ns
-     - -1.773 ns after the first ECO round
+     - +0.061 ns
    * - Hold at the fast corner
      - +0.057 ns
-     - +0.051 ns after the first ECO round
+     - +0.063 ns
    * - Utilization (standard cells over core less macros)
      - 47.8%
-     - 54.7%
+     - 54.9%
    * - Workload power, static IR drop
      - 69.2 mW, 0.104%
-     - not measured
+     - 69.2 mW, 0.106%
 
-The shrunk revision's views are not built yet, because its ECO stage had not finished at release 1.0 (runs/019).
+``make views`` builds the views of both revisions, and ``make check-views`` reads each back (run 023).
 
 Pins
 ----

@@ -347,7 +347,7 @@ Every stage runs through flow/stage.sh, which removes the stage's outputs first 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 41f39a2, with ``LAG_COUNT`` 7. The routed runs call for no RTL change. On the frozen outline the base meets setup and hold at every corner in both modes under sign-off (run 019: setup +0.132 ns at the slow corner, hold +0.057 ns at the fast one). The worst paths of the trial route, the issue bank's select in ``combiner_out`` and the correlator's operand fan-out, are repaired in the layout, and what remains at sign-off is wiring, not logic depth. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with that reason. Coverage is part of CI from the freeze on.
+The RTL is frozen at commit 41f39a2, with ``LAG_COUNT`` 7. The routed runs call for no RTL change. On the frozen outline the base meets setup and hold at every corner in both modes under sign-off (runs 019 and 023: setup +0.132 ns at the slow corner, hold +0.057 ns at the fast one), and so does the shrunk revision (run 023: setup +0.061 ns, hold +0.051 ns). The worst paths of the trial route, the issue bank's select in ``combiner_out`` and the correlator's operand fan-out, are repaired in the layout, and what remains at sign-off is wiring, not logic depth. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with that reason. Coverage is part of CI from the freeze on.
 
 Verification
 ------------

@@ -314,3 +314,25 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 0
      - 919,307
      - 54.9%
+   * - `023 <023-release.rst>`_ release 1.0, base
+     - 2026-12-26
+     - ed46db9
+     - ECO to GDS, views, ``signoff --release``, SIGNOFF PASS
+     - +0.132
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - 918,564
+     - 47.8%
+   * - `023 <023-release.rst>`_ release 1.0, shrunk revision
+     - 2026-12-26
+     - ed46db9
+     - ECO to GDS, views, ``signoff --release``, SIGNOFF PASS
+     - +0.061
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 919,360
+     - 54.9%
