@@ -150,23 +150,30 @@ shrink:
 	@$(MAKE) --no-print-directory DESIGN=wagtail_shrink BUILD_DIR=$(SHRINK_DIR) BASE_DIR=build/wagtail gds
 
 # Insertion delay at every corner and mode against 3.0 ns, and SRAM clocks
-# no later than their capture banks; a limit of 0.1 ns must fail.
+# no later than their capture banks, in reports/check_insertion.txt.
+# A limit of 0.1 ns, a stale SPEF and a missing SPEF must each fail, with a
+# report of their own beside it.
+INSERTION_REPORTS := $(BUILD_DIR)/reports/check_insertion
 check-insertion: $(BUILD_DIR)/6_final.odb
 	$(OPENROAD) -no_init -exit flow/check_insertion.tcl
 
+# Each case's report is removed first, so that a run that writes none cannot
+# pass on an earlier one.
 check-insertion-fails: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/broken
-	@if INSERTION_LIMIT=0.1 $(OPENROAD) -no_init -exit flow/check_insertion.tcl > $(LOG_DIR)/insertion_broken.log 2>&1; then \
+	@rm -f $(INSERTION_REPORTS)_broken_limit.txt
+	@if INSERTION_LIMIT=0.1 INSERTION_REPORT=$(INSERTION_REPORTS)_broken_limit.txt $(OPENROAD) -no_init -exit flow/check_insertion.tcl > $(LOG_DIR)/insertion_broken.log 2>&1; then \
 	  echo "check_insertion passed a 0.1 ns limit"; exit 1; fi
-	@grep -q 'FAIL insertion' $(LOG_DIR)/insertion_broken.log || { echo "check_insertion failed, but not on insertion"; exit 1; }
+	@grep -q '^FAIL insertion' $(INSERTION_REPORTS)_broken_limit.txt || { echo "check_insertion failed, but not on insertion"; tail -n 5 $(LOG_DIR)/insertion_broken.log; exit 1; }
 	@echo "check_insertion fails on a 0.1 ns limit, as it must"
 	@for corner in slow typ fast; do ln -sf $(abspath $(BUILD_DIR))/final_$$corner.spef $(BUILD_DIR)/broken/stale_$$corner.spef; done
 	@sha256sum $(BUILD_DIR)/5_route.odb | cut -d ' ' -f 1 > $(BUILD_DIR)/broken/stale_spef.source
 	@for case in stale:'written from another database' missing:'no SPEF'; do \
-	  if INSERTION_SPEF=$(BUILD_DIR)/broken/$${case%%:*} $(OPENROAD) -no_init -exit flow/check_insertion.tcl > $(LOG_DIR)/insertion_$${case%%:*}.log 2>&1; then \
-	    echo "check_insertion passed on a $${case%%:*} SPEF"; exit 1; fi; \
-	  grep -q "^FAIL parasitics .*$${case#*:}" $(LOG_DIR)/insertion_$${case%%:*}.log || { echo "check_insertion failed, but not on the $${case%%:*} SPEF"; tail -n 5 $(LOG_DIR)/insertion_$${case%%:*}.log; exit 1; }; \
-	  echo "check_insertion fails on a $${case%%:*} SPEF, as it must"; \
+	  name=$${case%%:*}; report=$(INSERTION_REPORTS)_broken_$$name.txt; rm -f $$report; \
+	  if INSERTION_SPEF=$(BUILD_DIR)/broken/$$name INSERTION_REPORT=$$report $(OPENROAD) -no_init -exit flow/check_insertion.tcl > $(LOG_DIR)/insertion_$$name.log 2>&1; then \
+	    echo "check_insertion passed on a $$name SPEF"; exit 1; fi; \
+	  grep -q "^FAIL parasitics .*$${case#*:}" $$report || { echo "check_insertion failed, but not on the $$name SPEF"; tail -n 5 $(LOG_DIR)/insertion_$$name.log; exit 1; }; \
+	  echo "check_insertion fails on a $$name SPEF, as it must"; \
 	done
 
 # A stage whose tool exits without writing its output must fail

@@ -7,6 +7,7 @@ set corners {slow typ fast}
 set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/6_final.odb"}]
 set limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : $insertion_limit_ns}]
 set lead_min [expr {[info exists ::env(SRAM_LEAD_MIN)] ? $::env(SRAM_LEAD_MIN) : $sram_lead_min_ns}]
+set report [expr {[info exists ::env(INSERTION_REPORT)] ? $::env(INSERTION_REPORT) : "$reports_dir/check_insertion.txt"}]
 
 # Sessions
 # With two corners loaded, OpenSTA mixes them in a generated clock's latency
@@ -14,9 +15,14 @@ set lead_min [expr {[info exists ::env(SRAM_LEAD_MIN)] ? $::env(SRAM_LEAD_MIN) :
 # a session of its own, as in signoff.
 set spef_prefix [expr {[info exists ::env(INSERTION_SPEF)] ? $::env(INSERTION_SPEF) : "$build_dir/final"}]
 if {![info exists ::env(INSERTION_SESSION)]} {
-  file mkdir $reports_dir
+  file mkdir [file dirname $report]
   if {![file exists $check_db]} {
-    puts "INSERTION CHECK FAIL: no database $check_db"
+    # The verdict goes into the report as well, so that no earlier run's figures stand there.
+    set message "INSERTION CHECK FAIL: no database $check_db"
+    set handle [open $report w]
+    puts $handle $message
+    close $handle
+    puts $message
     exit 1
   }
   set ::env(INSERTION_DB_HASH) [lindex [exec sha256sum $check_db] 0]
@@ -45,9 +51,9 @@ if {![info exists ::env(INSERTION_SESSION)]} {
       lappend lines {*}$results
     }
   }
-  lappend lines [format "INSERTION CHECK %s (limit %.3f ns, SRAM lead at least %.3f ns, %s)" \
-    [expr {$failed ? "FAIL" : "PASS"}] $limit $lead_min $check_db]
-  set handle [open $reports_dir/check_insertion.txt w]
+  lappend lines [format "INSERTION CHECK %s (limit %.3f ns, SRAM lead at least %.3f ns, %s sha256 %s)" \
+    [expr {$failed ? "FAIL" : "PASS"}] $limit $lead_min $check_db $::env(INSERTION_DB_HASH)]
+  set handle [open $report w]
   puts $handle [join $lines \n]
   close $handle
   puts [join $lines \n]
