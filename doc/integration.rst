@@ -67,33 +67,11 @@ Clocks
      - 40 ns (25 MHz)
      - Scan shift and capture.
 
-The chip balances its clock network at 3.0 ns, and no clock pin of the block may arrive later. The measured insertion delay from the ``clk`` pin (``make check-insertion``, on the ECO stage's SPEF of each corner):
+The chip balances its clock network at 3.0 ns, and no clock pin of the block may arrive later. The table gives the insertion delay from the ``clk`` pin as ``make check-insertion`` measures it on the final database and the SPEF extracted from it at each corner. ``make insertion-table`` writes the table into insertion.rst from both revisions' reports, and names there the database each report was measured on.
 
-.. list-table::
-   :header-rows: 1
+.. include:: insertion.rst
 
-   * - Corner
-     - ``clk``, earliest to latest
-     - ``clk``, mean
-     - ``clk_axi``, mean
-     - Clock-pin slew, at most
-   * - slow (1.08 V, 125 C)
-     - 1.044 to 1.936 ns
-     - 1.637 ns
-     - 1.647 ns
-     - 82 ps
-   * - typical (1.2 V, 25 C)
-     - 0.614 to 1.224 ns
-     - 1.018 ns
-     - 1.020 ns
-     - 57 ps
-   * - fast (1.32 V, -40 C)
-     - 0.417 to 0.891 ns
-     - 0.712 ns
-     - 0.698 ns
-     - 43 ps
-
-These are the base revision's figures (run 023). In the shrunk revision the latest ``clk`` arrival is 2.056 ns at the slow corner, and clock-pin slew is at most 98 ps at the slow corner and 66 ps at the typical one (run 023). The port budgets count from the mean arrival, so the chip sees the block's ports as if clocked about 1.6 ns after its own ``clk`` pin at the slow corner.
+The port budgets count from the mean arrival of ``clk``, so the chip sees the block's ports as if clocked that long after its own ``clk`` pin.
 
 Resets
 ------

@@ -11,7 +11,7 @@ PIN_TABLE ?= doc/pins_$(DESIGN).rst
 BASE_DB ?= build/wagtail/6_final.odb
 SHRINK_DB ?= $(SHRINK_DIR)/6_final.odb
 
-.PHONY: views check-views check-views-fails pin-table check-pins check-pins-fails
+.PHONY: views check-views check-views-fails pin-table check-pins check-pins-fails insertion-table insertion-table-fails
 views: $(VIEW_FILES)
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(BUILD_DIR)/6_final.odb flow/lib/abstract.tcl $(COMMON)
@@ -64,6 +64,24 @@ check-views-fails: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_typ.lib
 
 pin-table: $(BUILD_DIR)/6_final.odb
 	$(call run,pin_table,$(PIN_TABLE),env PIN_TABLE=$(PIN_TABLE) $(OPENROAD) -no_init -exit flow/pin_table.tcl)
+
+# The clock insertion table that doc/integration.rst includes, from both
+# revisions' reports of make check-insertion
+INSERTION_TABLE ?= doc/insertion.rst
+insertion-table:
+	python3 flow/insertion_table.py $(INSERTION_TABLE) wagtail=build/wagtail/reports/check_insertion.txt \
+	  wagtail_shrink=$(SHRINK_DIR)/reports/check_insertion.txt
+
+# insertion_table.py must fail on a report cut before its verdict, and write no table.
+insertion-table-fails:
+	@mkdir -p $(BUILD_DIR)/broken
+	@rm -f $(BUILD_DIR)/broken/insertion.rst
+	@if python3 flow/insertion_table.py $(BUILD_DIR)/broken/insertion.rst wagtail=tests/cases/check_insertion_cut.txt > $(BUILD_DIR)/broken/insertion_table.txt 2>&1; then \
+	  echo "insertion_table passed a report cut before its verdict"; exit 1; fi
+	@grep -q '^INSERTION TABLE FAIL: .*: no INSERTION CHECK verdict' $(BUILD_DIR)/broken/insertion_table.txt || \
+	  { echo "insertion_table failed, but not on the missing verdict"; cat $(BUILD_DIR)/broken/insertion_table.txt; exit 1; }
+	@[ ! -e $(BUILD_DIR)/broken/insertion.rst ] || { echo "insertion_table wrote a table from a cut report"; exit 1; }
+	@echo "insertion_table fails on a report cut before its verdict, as it must"
 
 # Pins of the shrunk revision against the base's
 check-pins:
