@@ -11,7 +11,7 @@ PIN_TABLE ?= doc/pins_$(DESIGN).rst
 BASE_DB ?= build/wagtail/6_final.odb
 SHRINK_DB ?= $(SHRINK_DIR)/6_final.odb
 
-.PHONY: views check-views check-views-fails pin-table check-pins check-pins-fails insertion-table insertion-table-fails
+.PHONY: views check-views check-views-fails pin-table check-pins check-pins-fails insertion-table insertion-table-fails views-commit
 views: $(VIEW_FILES)
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(BUILD_DIR)/6_final.odb flow/lib/abstract.tcl $(COMMON)
@@ -100,3 +100,26 @@ check-pins-fails:
 	@grep -q '^FAIL pins/moved bf_valid ' $(LOG_DIR)/check_pins_broken.log || \
 	  { echo "compare_pins failed, but not on bf_valid"; tail -n 10 $(LOG_DIR)/check_pins_broken.log; exit 1; }
 	@echo "compare_pins fails on a copy of the shrunk revision with bf_valid moved, as it must"
+
+# The LEF and the three Liberty models of both revisions into views/REVISION/
+# for committing, as they stand in the build folders. Sign-off's rebuilt check
+# then holds the committed views to the next build's. Every view is looked
+# for before any is copied, so that a missing one leaves views/ as it was.
+COMMITTED_VIEWS ?= views
+VIEW_REVISIONS := wagtail:build/wagtail wagtail_shrink:$(SHRINK_DIR)
+views-commit:
+	@for pass in check copy; do \
+	  for revision in $(VIEW_REVISIONS); do \
+	    name=$${revision%%:*}; built=$${revision#*:}/views; \
+	    for view in lef $(VIEW_CORNERS); do \
+	      file=$${name}_$$view.lib; [ $$view = lef ] && file=$$name.lef; \
+	      if [ $$pass = check ]; then \
+	        [ -s $$built/$$file ] || { echo "views-commit: no $$built/$$file, so make views has not run for $$name"; exit 1; }; \
+	      else \
+	        mkdir -p $(COMMITTED_VIEWS)/$$name; \
+	        cp $$built/$$file $(COMMITTED_VIEWS)/$$name/$$file; \
+	        echo "$(COMMITTED_VIEWS)/$$name/$$file from $$built"; \
+	      fi; \
+	    done; \
+	  done; \
+	done
