@@ -24,7 +24,7 @@ ifeq ($(strip $(KIT_VIEWS)),)
 $(error flow/lib/views.tcl found no kit views; are FLOW_HOME and PDK_ROOT set?)
 endif
 
-COMMON := flow/$(DESIGN)/setup.tcl flow/wagtail/setup.tcl flow/lib/design.tcl flow/lib/common.tcl flow/lib/units.tcl flow/wagtail/channels.tcl $(KIT_VIEWS)
+COMMON := flow/$(DESIGN)/setup.tcl flow/wagtail/setup.tcl flow/lib/design.tcl flow/lib/common.tcl flow/lib/units.tcl flow/wagtail/channels.tcl flow/lib/spares.tcl $(KIT_VIEWS)
 SYNTH_INPUTS := $(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl flow/wagtail/setup.tcl $(KIT_VIEWS)
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/wagtail/floorplan.tcl constraints/func.sdc $(COMMON)
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/lib/place.tcl constraints/func.sdc $(COMMON)
@@ -298,7 +298,8 @@ check-floorplan: $(BUILD_DIR)/3_scan.odb
 
 # The check must fail on a broken copy of the unstitched placement (a macro
 # turned to R180, a capture register out of its channel, band cells out of
-# the band, a die wider than 3:2, and no chains, judged with an empty pending
+# the band, a loose spare, a split revision pair, a die wider than 3:2, and no
+# chains, judged with an empty pending
 # list), it must fail utilization against a limit of 40%, and it must fail without the pending list, with a stale row, with a row that gives no reason and
 # with a pending list that cannot be read.
 check-floorplan-fails: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_scan.odb
@@ -306,11 +307,11 @@ check-floorplan-fails: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_scan.odb
 	$(OPENROAD) -no_init -exit tests/cases/break_floorplan.tcl > $(LOG_DIR)/break_floorplan.log 2>&1
 	@if CHECK_DB=$(BUILD_DIR)/broken/3_place.odb PENDING_FILE=/dev/null $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_broken.log 2>&1; then \
 	  echo "check_floorplan passed the broken copy"; exit 1; fi
-	@for wanted in '^FAIL orientation .*u_store_l0_even.* R180' '^FAIL channels/registers .*captured' '^FAIL band/fence' '^FAIL scan/chains' '^FAIL outline/aspect'; do \
+	@for wanted in '^FAIL orientation .*u_store_l0_even.* R180' '^FAIL channels/registers .*captured' '^FAIL band/fence' '^FAIL spares/islands' '^FAIL spares/revision' '^FAIL scan/chains' '^FAIL outline/aspect'; do \
 	  grep -q "$$wanted" $(LOG_DIR)/check_floorplan_broken.log || \
 	    { echo "check_floorplan on the broken copy printed no $$wanted"; tail -n 20 $(LOG_DIR)/check_floorplan_broken.log; exit 1; }; \
 	done
-	@echo "check_floorplan fails on the turned macro, the capture register, the band cells, the unstitched chains and the wide die, as it must"
+	@echo "check_floorplan fails on the turned macro, the capture register, the band cells, the loose spare, the split revision pair, the unstitched chains and the wide die, as it must"
 	@if CHECK_DB=$(BUILD_DIR)/3_scan.odb UTILIZATION_LIMIT=40 $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_limit.log 2>&1 || \
 	    ! grep -q '^FAIL utilization' $(LOG_DIR)/check_floorplan_limit.log; then \
 	  echo "check_floorplan did not fail utilization against a 40% limit"; exit 1; fi

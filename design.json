@@ -16,6 +16,7 @@
     "rtl/align_buffer.sv",
     "rtl/interpolator.sv",
     "rtl/combiner_out.sv",
+    "rtl/revision_field.sv",
     "rtl/axi_regs.sv",
     "rtl/wagtail.sv"
   ],

@@ -344,6 +344,87 @@ The first round splits every clock driver with more than 8 loads and runs the re
 
 Every stage runs through flow/stage.sh, which removes the stage's outputs first and fails the stage when the tool fails or leaves an output unwritten, so a tool that exits early cannot pass on an older database. The insertion check and the timing models read the ECO stage's own SPEF, whose recorded database hash must match.
 
+Spare cells and metal-only changes
+----------------------------------
+
+A fault found after the chip's base layers are fixed should cost metal masks, not a new set of base masks. So both revisions carry islands of unused gates and flops over the standard-cell area, and the revision field of the ID register is built from tie cells that the metal layers alone can rewire.
+
+What a metal-only change may touch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change may redraw Metal1 to Metal5 and the vias between them (Via1 to Via4). It must not touch any layer below Metal1 (Activ, GatPoly, the implants and Cont), the cells and their places, or the filler cells, and it leaves TopVia1, TopMetal1 and the power grid on them as they are. TopMetal2 is the chip's. The change is a script on the signed-off database 6_final.odb. It disconnects and reconnects instance pins of cells that are already placed (the spares, the revision field's ties and the logic being mended), destroys the wiring of every touched net, and routes those nets again with ``global_route -start_incremental`` and ``-end_incremental`` and ``detailed_route`` on the signal layers Metal1 to Metal5, which are the only layers the flow routes signals on. It creates no instance, runs no placement, repair or filler step, and leaves the special nets alone. Sign-off then proves the result with ``[frozen]`` keeping ``base_layers`` (the same cells in the same places, fill included), ``ports``, ``pins`` and ``outline``, with ``layers = ["TopVia1", "TopMetal1"]`` so that nothing on the grid's layers changes either. ``logic`` and ``netlist`` cannot be kept by a functional change, and ``equiv`` then compares the final netlist with the resynthesized RTL.
+
+Spare mix
+~~~~~~~~~
+
+A fix made in metal is typically a few tens of gates and a few flops: a counter that should wrap instead of saturating, a register bit that was left out, a comparison against the wrong value, or an enable of the wrong polarity or without a gate. One island holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - For
+   * - ``sg13g2_inv_1``
+     - 2
+     - inverting an enable or a compare result, and making AND and OR from NAND and NOR
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - gating an enable, combining two conditions
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a condition with an override in one stage, such as a counter's clear on wrap or reset
+   * - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
+     - 1 each
+     - a compare against a new constant: eight bits take one of each and a NOR2
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare of two signals bit by bit, or a toggle
+   * - ``sg13g2_mux2_1``
+     - 1
+     - the hold path of a new register bit, or a choice between an old and a new value
+   * - ``sg13g2_buf_4``
+     - 1
+     - driving a mended net that got longer, or a reset branch that is at its fanout limit
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - a new register bit with its asynchronous reset, like every flop of the design
+   * - ``sg13g2_tielo``
+     - 5
+     - the inputs' ties, at most eight loads each (the kit's fanout limit)
+
+That is 16 cells and 5 ties, 212.28 um2 an island. Two or three neighbouring islands cover a fix of about twenty gates and two or three flops, and a larger fix takes the next islands along its path.
+
+Count and sites
+~~~~~~~~~~~~~~~
+
+The spares are counted in the utilization (Floorplan above), so their area comes out of each revision's band, 48 +/- 0.5% and 55 +/- 0.5%. The revision field also grows the netlist. Its tie cells are opaque to synthesis, so the ID word's low byte becomes eight real read-multiplexer inputs, and ABC's mapping of the whole netlist changed with it: 45,763 logic cells and 699,579 um2 against 45,178 and 696,336 um2 (+3,244 um2), and 825,548 um2 after the floorplan stage against 822,350 um2 (+3,199 um2, the 16 ties included). At the ratio of routed to floorplan area of release 1.0 (1.117 in the base, 1.118 in the shrunk revision) that is about 3,575 um2 more routed area. The sums, from release 1.0's routed areas::
+
+                          base                   shrunk
+   release 1.0 routed     918,564 um2            919,360 um2
+   netlist growth          +3,573                 +3,577
+   spare islands          24 x 212.28 = +5,095   22 x 212.28 = +4,670
+   total                  927,232 um2            927,607 um2
+   placeable            1,921,992 um2          1,674,595 um2
+   utilization              48.24%                 55.39%
+   room to the band's top   4,934 um2              1,793 um2
+
+The shrunk revision has two islands fewer because its band leaves the least room. Its 1,793 um2 is about twice the spread of routed area between runs of one netlist.
+
+The islands are placed after global placement, when the placer has shown where the logic lies. The core is cut into bins of 130 um, and a bin can take an island when the island lies out of every macro (with a 10 um clearance) and out of every register channel under a macro's pin edge, when the bin's cells fill at least 35% of it, and when no cell of the 100 worst setup paths at the placement estimate lies within 20 um of the island. The last rule keeps the spares off the paths that set the margin (``u_combiner_out.bank_fetch`` to ``u_align_buffer.second_read_address_q`` in release 1.0, +0.132 ns), where an island would push their cells apart. One island then goes into the densest eligible bin of each block of 2 x 2 bins, which puts them on a pitch of about 260 um over the standard-cell area, so that every register has an island within about 200 um. A dense unit (correlator, estimator, interpolator, combiner, register file or input stage) that leads in none of those bins gets one island more, in the eligible bin without an island that holds the most of its cells, and whatever the revision's count leaves goes to the densest bins left, which lie in the dense units. The flow stops if the pitch and the units need more islands than the count. An island's cells fill two rows 30 um wide, with each tie cell next to the cells that it ties.
+
+Ties, clock and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied low through the island's own tie cells, and every output is open. A spare flop then sits in reset with its clock and data low. The spares are named ``spare_NN_KIND_N`` and their tie nets ``spare_NN_low_N``, so that ``spare_*`` names all of them in a ``[frozen]`` except list. They are fixed where they are placed, before the clock tree, and the gates, ties and tie nets are dont_touch, so repair, resizing and every ECO round pass them by. The flops are left without dont_touch, because the tree builder stops on a dont_touch flop, but their pins are tied and nothing times or reaches them. The scan stage skips them, so they are in no chain, and the tree builder never sees their clock pins, which are not on a clock net.
+
+A change that uses a spare flop connects its clock pin to a leaf net of the clock tree near it, which must have fewer than eight sinks for the fanout limit (250 of the base's 988 leaf nets in release 1.0), and its reset pin to the unit's reset net, through a spare ``sg13g2_buf_4`` where that net is at its limit. Sign-off then times the new flop at that leaf's arrival. The flop stays out of the scan chains, so its faults are not covered by scan test, which is the price of a change in metal.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Bits 7:0 of the ID register come from ``revision_field`` (rtl/revision_field.sv), which gives each bit its own ``sg13g2_tiehi`` and ``sg13g2_tielo`` and wires the bit to the one that its ``REVISION`` parameter selects. The specification keeps revision 0x01 for this release. Synthesis keeps both cells of every bit (``keep``), the floorplan stage makes all sixteen dont_touch before tie repair, which would otherwise give each load a tie of its own and drop the unused cells, and after global placement they are fixed in one row at the centre of the cells that read them, each bit's pair side by side. A later release sets any revision by moving a bit's wire from one cell of its pair to the other.
+
 RTL freeze
 ----------
 

@@ -454,6 +454,9 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_*df* $master]} {
     continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   incr flops
   if {![string match $scan_cell_pattern $master]} {
     lappend plain [$inst getName]
@@ -468,6 +471,93 @@ foreach inst [$block getInsts] {
 }
 item [expr {![llength $plain]}] scan/flops "[llength $plain] of $flops flip-flops are not scan flops [lrange $plain 0 3]"
 item [expr {$open == 0}] scan/chains [expr {$open ? "not stitched: $open scan inputs and enables of $flops flops have no net" : "every scan flop is on a chain"}]
+
+# Spares
+# Every island holds the whole mix, fixed, its inputs on its own tie nets and
+# its outputs open, and its gates and ties are dont_touch.
+set islands [dict create]
+set spare_faults {}
+foreach inst [spare_instances] {
+  if {![regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> island kind index]} {
+    lappend spare_faults "[$inst getName] is named outside the pattern"
+    continue
+  }
+  dict lappend islands $island $inst
+}
+set wanted_mix [dict create]
+foreach entry $spare_mix {
+  lassign $entry master count kind
+  dict set wanted_mix $kind [list $master $count]
+}
+dict for {island members} $islands {
+  set mix [dict create]
+  foreach inst $members {
+    regexp {^spare_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind
+    dict incr mix $kind
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      lappend spare_faults "[$inst getName] is not fixed"
+    }
+    if {$kind ne "dff" && ![$inst isDoNotTouch]} {
+      lappend spare_faults "[$inst getName] is not dont_touch"
+    }
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$term getNet]
+      if {[$term isInputSignal] && ($net eq "NULL" || ![string match spare_${island}_low_* [$net getName]])} {
+        lappend spare_faults "[$inst getName]/[[$term getMTerm] getName] is not on its island's tie"
+      }
+      if {[$term isOutputSignal] && $kind ne "tie" && $net ne "NULL"} {
+        lappend spare_faults "[$inst getName]/[[$term getMTerm] getName] drives [$net getName]"
+      }
+    }
+  }
+  dict for {kind entry} $wanted_mix {
+    if {![dict exists $mix $kind] || [dict get $mix $kind] != [lindex $entry 1]} {
+      lappend spare_faults "island $island has [expr {[dict exists $mix $kind] ? [dict get $mix $kind] : 0}] $kind, not [lindex $entry 1]"
+    }
+  }
+}
+set spare_area [expr {[dict size $islands] * [spare_island_area]}]
+item [expr {[dict size $islands] == $spare_islands && ![llength $spare_faults]}] spares/islands \
+  "[dict size $islands] islands of $spare_islands, [llength [spare_instances]] cells, [format %.1f $spare_area] um2[expr {[llength $spare_faults] ? ", [llength $spare_faults] faults: [lrange $spare_faults 0 3]" : ""}]"
+
+# Revision field: each bit's pair abuts in one row, fixed and dont_touch, and
+# the bit reads the cell that revision 0x01 selects.
+set revision_faults {}
+if {[catch {revision_cells} cells]} {
+  lappend revision_faults $cells
+  set cells {}
+}
+foreach {high low} $cells {
+  set hb [$high getBBox]
+  set lb [$low getBBox]
+  if {[$hb yMin] != [$lb yMin] || [$hb xMax] != [$lb xMin]} {
+    lappend revision_faults "[$high getName] and [$low getName] do not abut"
+  }
+  foreach inst [list $high $low] {
+    if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
+      lappend revision_faults "[$inst getName] is not fixed and dont_touch"
+    }
+  }
+  regexp {g_bit\\?\[(\d+)} [$high getName] -> bit
+  set used [expr {(0x01 >> $bit) & 1 ? $high : $low}]
+  set unused [expr {(0x01 >> $bit) & 1 ? $low : $high}]
+  foreach {inst wanted} [list $used 1 $unused 0] {
+    set connected 0
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 1} {
+        set connected 1
+      }
+    }
+    if {$connected != $wanted} {
+      lappend revision_faults "bit $bit: [$inst getName] [expr {$wanted ? "drives nothing" : "drives a load"}]"
+    }
+  }
+}
+item [expr {[llength $cells] == 16 && ![llength $revision_faults]}] spares/revision \
+  "[llength $cells] tie cells of the revision field[expr {[llength $revision_faults] ? ", [llength $revision_faults] faults: [lrange $revision_faults 0 3]" : ", each bit's pair abutting, revision 0x01"}]"
 
 # Open items
 # The project's own rows of the pending list have keys without a colon. A

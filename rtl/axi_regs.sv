@@ -44,7 +44,15 @@ module axi_regs #(
 );
 
   localparam logic [15:0] ID_CODE = 16'h5750;
+  // Revision 0x01 from the metal-programmable field's tie cells
   localparam logic [7:0]  REVISION = 8'h01;
+  logic [7:0] revision;
+
+  revision_field #(
+    .REVISION(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
 
   localparam logic [5:0] WORD_ID = 6'h00;
   localparam logic [5:0] WORD_SETTINGS = 6'h01;
@@ -226,7 +234,7 @@ module axi_regs #(
 
   always_comb begin
     case (axi_araddr[7:2])
-      WORD_ID: read_value = {ID_CODE, 8'(LAG_COUNT), REVISION};
+      WORD_ID: read_value = {ID_CODE, 8'(LAG_COUNT), revision};
       WORD_SETTINGS: read_value = {8'd0, settings_threshold, 4'd0, settings_shift, 7'd0, settings_enable};
       WORD_STATUS: read_value = {30'd0, status_active, status_stored};
       WORD_TRANSMITS: read_value = {16'd0, counter[0]};

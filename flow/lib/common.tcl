@@ -3,6 +3,7 @@
 source flow/lib/design.tcl
 source flow/lib/units.tcl
 source flow/wagtail/channels.tcl
+source flow/lib/spares.tcl
 set_thread_count $thread_count
 file mkdir $reports_dir
 
@@ -48,12 +49,13 @@ proc layer_settings {} {
 
 # check_setup also lists the reset pins and the first stages they feed, which
 # set_max_delay bounds instead of a clock, and the scan pins that no chain
-# drives yet. Those pass, the second kind with a count in the report; anything
-# else fails.
+# drives yet, and the tied pins of spare cells. Those pass, the last two kinds
+# with a count in the report; anything else fails.
 proc check_constraints {stage} {
   tee -quiet -variable log "check_setup -verbose"
   set loose {}
   set unstitched 0
+  set spares 0
   set kind ""
   foreach line [split $log \n] {
     if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> kind]} {
@@ -65,6 +67,8 @@ proc check_constraints {stage} {
     }
     if {[unstitched $kind $name]} {
       incr unstitched
+    } elseif {[string match spare_* $name]} {
+      incr spares
     } elseif {![bounded $kind $name]} {
       lappend loose "$kind: $name"
     }
@@ -72,9 +76,10 @@ proc check_constraints {stage} {
   set handle [open $::reports_dir/${stage}_check_setup.txt w]
   puts $handle $log
   puts $handle "$unstitched scan pins have no driver until the chains are stitched."
+  puts $handle "$spares pins are on spare cells, whose inputs are tied."
   puts $handle "[llength $loose] items are neither bounded nor unstitched scan pins."
   close $handle
-  puts "check_setup: $unstitched unstitched scan pins, [llength $loose] unconstrained items"
+  puts "check_setup: $unstitched unstitched scan pins, $spares spare pins, [llength $loose] unconstrained items"
   if {[llength $loose]} {
     fail "check_setup: [llength $loose] unconstrained, first [join [lrange $loose 0 9] {; }]"
   }

@@ -17,6 +17,12 @@ source $design_dir/floorplan.tcl
 layer_settings
 
 # Ties
+# The revision field's tie cells are dont_touch from here on, so that tie
+# repair, which gives each load a tie cell of its own, leaves both cells of
+# each bit in place (doc/plan.rst, Spare cells and metal-only changes). The
+# supplies are connected first, since global_connect passes over them then.
+global_connect
+revision_protect
 foreach tie [list $tie_low $tie_high] {
   lassign $tie cell port
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]

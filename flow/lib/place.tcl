@@ -31,6 +31,12 @@ dissolve_fences
 pull_into_channels
 estimate_parasitics -placement
 
+# Spare islands and the revision field, fixed before repair
+# (doc/plan.rst, Spare cells and metal-only changes)
+spare_place $spare_islands $reports_dir/spares.txt
+revision_place $reports_dir/spares.txt
+estimate_parasitics -placement
+
 # Repair
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin

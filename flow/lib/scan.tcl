@@ -189,6 +189,10 @@ foreach inst [get_cells [all_registers -cells]] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
+  # Spare flops stay out of the chains (doc/plan.rst, Spare cells and metal-only changes).
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {$master eq $lockup_cell && [string match scan_lockup* [$inst getName]]} {
     fail "$db_file is stitched already, it holds [$inst getName]"
   }

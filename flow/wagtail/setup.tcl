@@ -69,6 +69,9 @@ set shrink_revision 0
 set band_units {combiner_out interpolator}
 set band_density 0.6
 
+# Spare islands (doc/plan.rst, Spare cells and metal-only changes)
+set spare_islands 24
+
 # Tracks and layers
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48

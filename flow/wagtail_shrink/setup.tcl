@@ -42,3 +42,6 @@ set band_units {combiner_out interpolator align_buffer}
 # route). With Metal2 and Metal3 at 0.5 and 0.35 and 0.1 above, it cleared
 # them in 19 rounds, and the worst launch and capture clocks differ by 0.2 ns.
 set layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+
+# Spare islands: two fewer than the base, for the utilization band's smaller headroom
+set spare_islands 22

@@ -1,6 +1,6 @@
-# Writes a copy of the placed design that check_floorplan must fail four ways: u_store_l0_even turned to R180,
+# Writes a copy of the placed design that check_floorplan must fail six ways: u_store_l0_even turned to R180,
 # one read capture register moved out of its channel, a twentieth of the band's cells moved out of the band,
-# and a die 120 um wider than 3:2
+# a spare freed and cut from its tie, a revision tie moved from its pair, and a die 120 um wider than 3:2
 
 source flow/lib/common.tcl
 read_views
@@ -36,6 +36,19 @@ set members [unit_members $band_units]
 foreach inst [lrange $members 0 [expr {[llength $members] / 20}]] {
   $inst setLocation [$core xMin] [$core yMin]
 }
+
+# A spare freed and cut from its tie, and a revision bit's pair split
+set spare [$block findInst spare_00_nand2_0]
+set tie [$block findInst {u_axi_regs.u_revision.g_bit\[3\].u_low}]
+if {$spare eq "NULL" || $tie eq "NULL"} {
+  puts "no spare_00_nand2_0 or revision tie of bit 3"
+  exit 1
+}
+$spare setPlacementStatus PLACED
+[$spare findITerm A] disconnect
+$tie setDoNotTouch 0
+$tie setPlacementStatus PLACED
+$tie setLocation [expr {[[$tie getBBox] xMin] + 4 * [$block getDbUnitsPerMicron]}] [[$tie getBBox] yMin]
 
 # Die wider than 3:2
 set die [$block getDieArea]
