@@ -373,11 +373,11 @@ MODEL_FILES := rtl/interpolator_coefficients_pkg.sv model/wagtail_model_pkg.sv m
 
 ci:
 	@start=$$(date +%s); \
-	for step in ci-function ci-selftest place ci-early scan check-floorplan ci-shrink check-scan check-floorplan-fails check-scan-fails check-flow-fails check-stage-fails check-verdict-fails; do \
+	for step in ci-function ci-selftest place ci-early scan check-floorplan ci-shrink check-scan check-floorplan-fails check-scan-fails check-flow-fails check-stage-fails check-verdict-fails check-sram-access check-sram-access-fails; do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step; \
 	done; \
 	echo "make ci passed in $$(( $$(date +%s) - start )) s"; \
-	echo "ci: 13 passed, 0 failed"
+	echo "ci: 15 passed, 0 failed"
 
 ci-function:
 	@mkdir -p $(CI_DIR)
@@ -404,6 +404,30 @@ check-verdict-fails:
 	  if flow/verdict.sh $${case%%:*} $${case#*:} PARTIAL OPEN PASS > /dev/null; then echo "verdict.sh passed $${case#*:}"; exit 1; fi; \
 	  echo "verdict.sh fails $${case#*:}, as it must"; \
 	done
+
+# Every enable of the ten SRAM macros against the memory schedule, over the
+# bench's runs with tests/sram_access/sram_access.sv bound into the bench. The
+# checker reads the macro pins inside the design, which the sign-off bench may
+# not do, so it runs here and not in signoff.
+SRAM_ACCESS_DIR ?= build/sram_access
+.PHONY: check-sram-access check-sram-access-fails
+check-sram-access:
+	@tests/sram_access/run.sh --work $(SRAM_ACCESS_DIR)/rtl
+
+# The check must fail every run on a pulse store that enables line 3's macros
+# for every line 3 bus item (tests/cases/line3_store_enable.sh), each on a
+# line 3 read that no schedule asks for, with the bench itself passing.
+check-sram-access-fails:
+	@mkdir -p $(SRAM_ACCESS_DIR)/line3
+	@tests/cases/line3_store_enable.sh $(SRAM_ACCESS_DIR)/line3/pulse_store.sv
+	@if tests/sram_access/run.sh --work $(SRAM_ACCESS_DIR)/line3 --store $(SRAM_ACCESS_DIR)/line3/pulse_store.sv > $(SRAM_ACCESS_DIR)/line3.log 2>&1; then \
+	  echo "check_sram_access passed a store that reads line 3 on every bus item"; exit 1; fi
+	@runs=$$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON)); \
+	caught=$$(grep -cE '^FAIL sram_access [^ ]+: [0-9]+ errors, first at edge [0-9]+: store line 3 (even|odd) macro read .*which no schedule asks for' $(SRAM_ACCESS_DIR)/line3/report.txt 2> /dev/null || true); \
+	other=$$(cat $(SRAM_ACCESS_DIR)/line3/runs/*.log 2> /dev/null | grep '^SRAM ACCESS ERROR' | grep -vc ': store line 3 ' || true); \
+	if [ "$$caught" != "$$runs" ] || [ "$$other" != 0 ]; then \
+	  echo "check_sram_access failed, but not on line 3's extra reads in every run"; tail -n 16 $(SRAM_ACCESS_DIR)/line3.log; exit 1; fi; \
+	echo "check_sram_access fails all $$runs runs on line 3's extra reads, as it must"
 
 FORCE:
 

@@ -336,3 +336,14 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 0
      - 919,360
      - 54.9%
+   * - `024 <024-sram-access.rst>`_ SRAM access check outside the sign-off bench, mutants
+     - 2026-12-26
+     - ccfe382 and this commit
+     - ``make check-sram-access``, ``signoff --only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
