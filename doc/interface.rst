@@ -343,6 +343,8 @@ The registers sit on ``clk_axi``. Addresses are byte addresses of 32-bit words, 
      - [15:0] orphan second pulses, wrapping
      - 0
 
+The revision in ID counts the block's metal-only changes. It is 0x01 in releases 1.0 and 1.1, whose function is the same, and a change made in the metal layers alone sets the next value.
+
 An event of TRANSMITS, FRAMING or ORPHANS belongs to the ``clk`` edge E that accepts its ``bf_start`` sample, and a WEAK event to the edge E after which ``dp_valid`` is high for a weak result. It is counted at the first ``clk_axi`` edge at or after edge E + 2. Two events of one counter can fall within one ``clk_axi`` cycle (two early starts on consecutive samples, for example), and both are counted. A read at a ``clk_axi`` edge sees the events counted at earlier edges. A core reset loses no event whose edge E is at or before its edge A, and a weak result whose ``dp_valid`` would rise at edge A + 1 is neither sent nor counted. While ``rst_axi_n`` is in effect inside the block (edges A + 2 to R + 1 of that reset), no event is counted.
 
 STATUS is meant for polling. Bit 0 follows the accepted samples within two ``clk`` cycles, and bit 1 follows the start and end of a combined pulse within four.

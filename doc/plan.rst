@@ -352,7 +352,11 @@ A fault found after the chip's base layers are fixed should cost metal masks, no
 What a metal-only change may touch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A metal-only change may redraw Metal1 to Metal5 and the vias between them (Via1 to Via4). It must not touch any layer below Metal1 (Activ, GatPoly, the implants and Cont), the cells and their places, or the filler cells, and it leaves TopVia1, TopMetal1 and the power grid on them as they are. TopMetal2 is the chip's. The change is a script on the signed-off database 6_final.odb. It disconnects and reconnects instance pins of cells that are already placed (the spares, the revision field's ties and the logic being mended), destroys the wiring of every touched net, and routes those nets again with ``global_route -start_incremental`` and ``-end_incremental`` and ``detailed_route`` on the signal layers Metal1 to Metal5, which are the only layers the flow routes signals on. It creates no instance, runs no placement, repair or filler step, and leaves the special nets alone. Sign-off then proves the result with ``[frozen]`` keeping ``base_layers`` (the same cells in the same places, fill included), ``ports``, ``pins`` and ``outline``, with ``layers = ["TopVia1", "TopMetal1"]`` so that nothing on the grid's layers changes either. ``logic`` and ``netlist`` cannot be kept by a functional change, and ``equiv`` then compares the final netlist with the resynthesized RTL.
+A metal-only change may redraw the signal wiring on Metal1 to Metal5 and the vias between them (Via1 to Via4). It must not touch any layer below Metal1 (Activ, GatPoly, the implants and Cont), the cells and their places, or the filler cells, and it leaves the power grid as it is: the Metal1 rails, the Metal5 ring and straps, TopVia1 and TopMetal1. TopMetal2 is the chip's.
+
+The change is a script on the released database 6_final.odb, rebuilt by make from the release's commit. The script first compares the database's placement (every instance's master, place and orientation, fill included) with a digest recorded at the release, and stops on any difference, so that it cannot start from a database that only resembles the masks. Then it opens an incremental global route (``global_route -start_incremental``), disconnects and reconnects instance pins of cells that are already placed (the spares, the revision field's ties and the logic being mended), destroys the wiring of every touched net and closes the incremental route (``-end_incremental``). The detailed router also moves neighbouring wires and the clock trunks, whatever their status, so the changed nets are routed in a scratch session from the DEF in which every other net is held as a special net, and their wiring is then spliced back into the database. The script creates no instance and runs no placement, repair or filler step. An antenna that the new wiring breaks is mended by taking the wire up to a higher metal near the gate, or by connecting the island's diode.
+
+Sign-off proves the result with a configuration of its own for each revision, with ``[frozen]`` starting from the released database and keeping ``base_layers`` (the same cells in the same places, fill included), ``ports``, ``pins``, ``pin_order`` and ``outline``, and with ``layers = ["TopVia1", "TopMetal1"]``. Nothing in the frozen check holds the grid's shapes on Metal1 and Metal5, so the script's own last step compares the special nets' shapes with the start. ``logic`` and ``netlist`` cannot be kept by a functional change, and none of the kept items needs an except list, although every spare can be named by ``spare_*``. For ``equiv`` the same edit is applied as a patch in eco/ to a copy of the released synthesized netlist, which then stands as files.synth, because a fresh synthesis of the changed RTL would remap the whole netlist (see Count and sites below) and leave undecided points. ``rtl`` proves the layout against the changed RTL.
 
 Spare mix
 ~~~~~~~~~
@@ -376,7 +380,7 @@ A fix made in metal is typically a few tens of gates and a few flops: a counter 
      - a condition with an override in one stage, such as a counter's clear on wrap or reset
    * - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
      - 1 each
-     - a compare against a new constant: eight bits take one of each and a NOR2
+     - wide decodes, such as a compare against a new constant
    * - ``sg13g2_xor2_1``
      - 1
      - a compare of two signals bit by bit, or a toggle
@@ -385,50 +389,60 @@ A fix made in metal is typically a few tens of gates and a few flops: a counter 
      - the hold path of a new register bit, or a choice between an old and a new value
    * - ``sg13g2_buf_4``
      - 1
-     - driving a mended net that got longer, or a reset branch that is at its fanout limit
+     - driving a mended net that got longer, a moved reset branch, or a hold delay
    * - ``sg13g2_dfrbpq_1``
      - 1
      - a new register bit with its asynchronous reset, like every flop of the design
+   * - ``sg13g2_tiehi``
+     - 1
+     - a constant 1, for an unused NAND input or a new constant
+   * - ``sg13g2_antennanp``
+     - 1
+     - a diode for a rerouted net that breaks the antenna ratio
    * - ``sg13g2_tielo``
      - 5
      - the inputs' ties, at most eight loads each (the kit's fanout limit)
 
-That is 16 cells and 5 ties, 212.28 um2 an island. Two or three neighbouring islands cover a fix of about twenty gates and two or three flops, and a larger fix takes the next islands along its path.
+That is 21 cells, 224.99 um2, in two rows about 30 um long. A compare of an eight-bit value against a constant takes two four-input gates, an inverter for each bit that must read 0 at a NAND or 1 at a NOR, and a two-input gate, so it spans two or three islands. Two or three neighbouring islands cover a fix of about twenty gates and two or three flops, and a larger fix takes the next islands along its path. The design's own tie cells are not used, because tie repair gives each of them one load.
 
 Count and sites
 ~~~~~~~~~~~~~~~
 
-The spares are counted in the utilization (Floorplan above), so their area comes out of each revision's band, 48 +/- 0.5% and 55 +/- 0.5%. The revision field also grows the netlist. Its tie cells are opaque to synthesis, so the ID word's low byte becomes eight real read-multiplexer inputs, and ABC's mapping of the whole netlist changed with it: 45,763 logic cells and 699,579 um2 against 45,178 and 696,336 um2 (+3,244 um2), and 825,548 um2 after the floorplan stage against 822,350 um2 (+3,199 um2, the 16 ties included). At the ratio of routed to floorplan area of release 1.0 (1.117 in the base, 1.118 in the shrunk revision) that is about 3,575 um2 more routed area. The sums, from release 1.0's routed areas::
+The spares are counted in the utilization (Floorplan above), so their area comes out of each revision's band, 48 +/- 0.5% and 55 +/- 0.5%. The revision field also grows the netlist. Its tie cells are opaque to synthesis, so the ID word's low byte becomes eight real read-multiplexer inputs, and ABC's mapping of the whole netlist changed with it: 45,763 logic cells and 699,579 um2 against 45,178 and 696,336 um2 (+3,244 um2), and 825,548 um2 after the floorplan stage against 822,350 um2 (+3,199 um2, the 16 ties included). After placement the new netlist took about 4,250 um2 more than release 1.0's without its spares. The sums, from release 1.0's routed areas and that placed growth::
 
                           base                   shrunk
    release 1.0 routed     918,564 um2            919,360 um2
-   netlist growth          +3,573                 +3,577
-   spare islands          24 x 212.28 = +5,095   22 x 212.28 = +4,670
-   total                  927,232 um2            927,607 um2
+   netlist growth          +4,250                 +4,250
+   spare islands          24 x 224.99 = +5,400   18 x 224.99 = +4,050
+   total                  928,214 um2            927,660 um2
    placeable            1,921,992 um2          1,674,595 um2
-   utilization              48.24%                 55.39%
-   room to the band's top   4,934 um2              1,793 um2
+   utilization              48.29%                 55.40%
+   room to the band's top   3,952 um2              1,740 um2
 
-The shrunk revision has two islands fewer because its band leaves the least room. Its 1,793 um2 is about twice the spread of routed area between runs of one netlist.
+The shrunk revision has six islands fewer because its band leaves the least room: 1,740 um2 is only a little more than the 1,428 um2 spread of routed area among three runs of release 1.0's base. If a routed shrunk revision still comes out above 55.5%, it drops the second inverter and the buffer from its islands (441 um2) before anything else changes.
 
-The islands are placed after global placement, when the placer has shown where the logic lies. The core is cut into bins of 130 um, and a bin can take an island when the island lies out of every macro (with a 10 um clearance) and out of every register channel under a macro's pin edge, when the bin's cells fill at least 35% of it, and when no cell of the 100 worst setup paths at the placement estimate lies within 20 um of the island. The last rule keeps the spares off the paths that set the margin (``u_combiner_out.bank_fetch`` to ``u_align_buffer.second_read_address_q`` in release 1.0, +0.132 ns), where an island would push their cells apart. One island then goes into the densest eligible bin of each block of 2 x 2 bins, which puts them on a pitch of about 260 um over the standard-cell area, so that every register has an island within about 200 um. A dense unit (correlator, estimator, interpolator, combiner, register file or input stage) that leads in none of those bins gets one island more, in the eligible bin without an island that holds the most of its cells, and whatever the revision's count leaves goes to the densest bins left, which lie in the dense units. The flow stops if the pitch and the units need more islands than the count. An island's cells fill two rows 30 um wide, with each tie cell next to the cells that it ties.
+The islands are placed after global placement, when the placer has shown where the logic lies. The core is cut into bins of 130 um from its lower left corner, and a bin can take an island when the island lies out of every macro (with a 10 um clearance) and out of every register channel under a macro's pin edge, when the bin's cells fill at least 35% of it, and when no cell of the 100 worst setup paths at the placement estimate lies within 20 um of the island. The last rule keeps the spares off the paths that set the margin (``u_combiner_out.bank_fetch`` to ``u_align_buffer.second_read_address_q`` in release 1.0, +0.132 ns), where an island would push their cells apart. One island goes into the densest eligible bin of each block of 2 x 2 bins, a pitch of about 260 um over the standard-cell area. A dense unit (correlator, estimator, interpolator, combiner, register file or input stage) that leads in none of those bins gets one island more, in the eligible bin without an island that holds the most of its cells. If that is more than the revision's count, the pitch islands in the sparsest bins are left out, and if it is less, the rest go to the densest bins left, which lie in the dense units. The flow stops if the dense units alone need more than the count. Each revision's islands, their cells and the distances from the registers to them are listed in integration.rst, from the final database.
 
-Ties, clock and scan
-~~~~~~~~~~~~~~~~~~~~
+An island is about 260 um from its neighbours, so a mended net can run up to about 300 um each way. At the slow corner that is about 0.5 ns for a ``_1`` cell, or 0.3 ns through the ``buf_4``, which fits a path with a nanosecond to spare but not the paths that set the margin. A fix on those paths costs a new set of base masks.
 
-Every spare input is tied low through the island's own tie cells, and every output is open. A spare flop then sits in reset with its clock and data low. The spares are named ``spare_NN_KIND_N`` and their tie nets ``spare_NN_low_N``, so that ``spare_*`` names all of them in a ``[frozen]`` except list. They are fixed where they are placed, before the clock tree, and the gates, ties and tie nets are dont_touch, so repair, resizing and every ECO round pass them by. The flops are left without dont_touch, because the tree builder stops on a dont_touch flop, but their pins are tied and nothing times or reaches them. The scan stage skips them, so they are in no chain, and the tree builder never sees their clock pins, which are not on a clock net.
+Ties, clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A change that uses a spare flop connects its clock pin to a leaf net of the clock tree near it, which must have fewer than eight sinks for the fanout limit (250 of the base's 988 leaf nets in release 1.0), and its reset pin to the unit's reset net, through a spare ``sg13g2_buf_4`` where that net is at its limit. Sign-off then times the new flop at that leaf's arrival. The flop stays out of the scan chains, so its faults are not covered by scan test, which is the price of a change in metal.
+Every spare input is tied low through the island's own ``sg13g2_tielo`` cells, and every output is open, as are the tie-high's output and the diode's pin. A spare flop then sits in reset with its clock and data low. The spares are named ``spare_NN_KIND_N`` and their tie nets ``spare_NN_low_N``, so that ``spare_*`` names all of them. They are fixed where they are placed, before the clock tree, and the gates, ties and tie nets are dont_touch, so repair, resizing and every ECO round pass them by. The flops are left without dont_touch, because the tree builder stops on a dont_touch flop, but their pins are tied and nothing times or reaches them. The scan stage skips them, so they are in no chain, and the tree builder never sees their clock pins, which are not on a clock net. The floorplan check holds every island's mix, ties, places and dont_touch flags, and fails on a broken copy.
+
+A change that uses a spare flop connects its clock pin to a leaf net of the right branch near it: ``clk`` for the datapath, the ``clk_axi`` gate's tree for the register file and counters, or a unit's gated branch where the register belongs to it. That net must have fewer than eight sinks for the fanout limit, and at most six, so that its slew stays within the limits with one more load (250 of the base's 988 leaf nets had fewer than eight sinks in release 1.0). Its reset pin goes to the reset of its domain (``rst_n``'s synchronized reset for the datapath, ``rst_axi_n``'s for the registers and counters) on a reset buffer with room. If no reset buffer nearby has room, one of that buffer's existing loads moves to the output of a spare ``sg13g2_buf_4`` that the buffer then drives in its place, so the buffer's load count does not grow, and that flop's recovery and removal are timed again. A flop that must reset to 1 takes an inverter on each side. The change's sign-off then times the new flop at that leaf's arrival, including hold at the fast corner, where a ``buf_4`` in the data path is the only delay available. A used spare flop stays out of the scan chains, so it is an unknown source in scan test, and its fan-out cone must be masked there. This is the price of a change in metal, and the change's record lists the flops it adds.
 
 Revision field
 ~~~~~~~~~~~~~~
 
-Bits 7:0 of the ID register come from ``revision_field`` (rtl/revision_field.sv), which gives each bit its own ``sg13g2_tiehi`` and ``sg13g2_tielo`` and wires the bit to the one that its ``REVISION`` parameter selects. The specification keeps revision 0x01 for this release. Synthesis keeps both cells of every bit (``keep``), the floorplan stage makes all sixteen dont_touch before tie repair, which would otherwise give each load a tie of its own and drop the unused cells, and after global placement they are fixed in one row at the centre of the cells that read them, each bit's pair side by side. A later release sets any revision by moving a bit's wire from one cell of its pair to the other.
+Bits 7:0 of the ID register come from ``revision_field`` (rtl/revision_field.sv), which gives each bit its own ``sg13g2_tiehi`` and ``sg13g2_tielo`` and wires the bit to the one that its ``REVISION`` parameter selects. Any of the 256 values can then be set by moving bits' wires from one cell of their pair to the other. The specification keeps revision 0x01 for this release, since the function does not change, and a metal-only release takes the next value. Synthesis keeps both cells of every bit (``keep``), the floorplan stage makes all sixteen dont_touch before tie repair, which would otherwise give each load a tie of its own and drop the unused cells, and after global placement they are fixed in one row at the centre of the cells that read them, each bit's pair side by side. The floorplan check fails if any of the sixteen is missing, loose, apart from its partner or wired against revision 0x01.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 41f39a2, with ``LAG_COUNT`` 7. The routed runs call for no RTL change. On the frozen outline the base meets setup and hold at every corner in both modes under sign-off (runs 019 and 023: setup +0.132 ns at the slow corner, hold +0.057 ns at the fast one), and so does the shrunk revision (run 023: setup +0.061 ns, hold +0.051 ns). The worst paths of the trial route, the issue bank's select in ``combiner_out`` and the correlator's operand fan-out, are repaired in the layout, and what remains at sign-off is wiring, not logic depth. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with that reason. Coverage is part of CI from the freeze on.
+The RTL was frozen at commit 41f39a2, with ``LAG_COUNT`` 7, and release 1.0 was built from it. On the frozen outline the base met setup and hold at every corner in both modes under sign-off (runs 019 and 023: setup +0.132 ns at the slow corner, hold +0.057 ns at the fast one), and so did the shrunk revision (run 023: setup +0.061 ns, hold +0.051 ns). The worst paths of the trial route, the issue bank's select in ``combiner_out`` and the correlator's operand fan-out, were repaired in the layout, and what remained at sign-off was wiring, not logic depth.
+
+Release 1.1 makes one RTL change, for its metal-only changes: the revision field (rtl/revision_field.sv, commit ccfe382). The function does not change, and the ID register still reads revision 0x01. The change remaps the netlist (45,763 logic cells against 45,178, Count and sites above), so every figure of release 1.0 above is measured again on release 1.1's runs, and the shrunk revision's equivalence is proved against the new synthesized netlist. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with that reason. Coverage is part of CI from the freeze on.
 
 Verification
 ------------

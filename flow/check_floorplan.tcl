@@ -505,6 +505,12 @@ dict for {island members} $islands {
         continue
       }
       set net [$term getNet]
+      if {$kind in $spare_open_kinds} {
+        if {$net ne "NULL"} {
+          lappend spare_faults "[$inst getName]/[[$term getMTerm] getName] is on [$net getName]"
+        }
+        continue
+      }
       if {[$term isInputSignal] && ($net eq "NULL" || ![string match spare_${island}_low_* [$net getName]])} {
         lappend spare_faults "[$inst getName]/[[$term getMTerm] getName] is not on its island's tie"
       }

@@ -11,7 +11,7 @@ PIN_TABLE ?= doc/pins_$(DESIGN).rst
 BASE_DB ?= build/wagtail/6_final.odb
 SHRINK_DB ?= $(SHRINK_DIR)/6_final.odb
 
-.PHONY: views check-views check-views-fails pin-table check-pins check-pins-fails insertion-table insertion-table-fails views-commit
+.PHONY: views check-views check-views-fails pin-table check-pins check-pins-fails insertion-table insertion-table-fails views-commit spare-table spare-table-fails
 views: $(VIEW_FILES)
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(BUILD_DIR)/6_final.odb flow/lib/abstract.tcl $(COMMON)
@@ -64,6 +64,21 @@ check-views-fails: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_typ.lib
 
 pin-table: $(BUILD_DIR)/6_final.odb
 	$(call run,pin_table,$(PIN_TABLE),env PIN_TABLE=$(PIN_TABLE) $(OPENROAD) -no_init -exit flow/pin_table.tcl)
+
+# Spare islands of a revision's final database, for doc/integration.rst
+SPARE_TABLE ?= doc/spares_$(DESIGN).rst
+spare-table: $(BUILD_DIR)/6_final.odb
+	$(call run,spare_table,$(SPARE_TABLE),env SPARE_TABLE=$(SPARE_TABLE) $(OPENROAD) -no_init -exit flow/spare_table.tcl)
+
+# spare_table.tcl must fail on a database without spares, and write no table.
+spare-table-fails:
+	@mkdir -p $(BUILD_DIR)/broken $(LOG_DIR)
+	@rm -f $(BUILD_DIR)/broken/spares.rst
+	@if BUILD_DIR=$(BUILD_DIR)/broken SPARE_TABLE=$(BUILD_DIR)/broken/spares.rst $(OPENROAD) -no_init -exit flow/spare_table.tcl > $(LOG_DIR)/spare_table_broken.log 2>&1; then \
+	  echo "spare_table passed a folder without a final database"; exit 1; fi
+	@grep -q '^FAIL spare_table: no ' $(LOG_DIR)/spare_table_broken.log || { echo "spare_table failed, but not on the missing database"; tail -n 5 $(LOG_DIR)/spare_table_broken.log; exit 1; }
+	@[ ! -e $(BUILD_DIR)/broken/spares.rst ] || { echo "spare_table wrote a table without a database"; exit 1; }
+	@echo "spare_table fails on a folder without a final database, as it must"
 
 # The clock insertion table that doc/integration.rst includes, from both
 # revisions' reports of make check-insertion

@@ -26,7 +26,7 @@ set density [expr {$lower_bound + (1.0 - $lower_bound) * $place_density_addon}]
 puts [format "placement density %.3f over a lower bound of %.3f" $density $lower_bound]
 # The routability mode reads the router's layer adjustments and inflates the
 # fenced band by a third though global routing overflows nowhere, so it is off.
-global_placement -density $density -timing_driven
+global_placement -density $density -timing_driven {*}$gpl_options
 dissolve_fences
 pull_into_channels
 estimate_parasitics -placement

@@ -3,7 +3,7 @@
 # doc/plan.rst, Spare cells and metal-only changes, gives the mix, the count
 # and the rule for the sites. Each island is one set of the cells below, its
 # inputs tied low through tie cells of at most eight loads each and its
-# outputs left open. Every spare is named spare_<island>_<kind>_<n> and every
+# outputs left open, but for the diode's pin. Every spare is named spare_<island>_<kind>_<n> and every
 # tie net spare_<island>_tie<n>, so that a [frozen] except list can name them
 # all with "spare_*". Islands are placed after global placement and fixed;
 # the gates and ties are dont_touch, so that repair and resizing leave them
@@ -24,11 +24,16 @@ set ::spare_mix {
   {sg13g2_mux2_1   1 mux2}
   {sg13g2_buf_4    1 buf}
   {sg13g2_dfrbpq_1 1 dff}
+  {sg13g2_tiehi    1 high}
+  {sg13g2_antennanp 1 diode}
 }
+# Kinds whose inputs stay open: the diode is joined to a long net by a later
+# change, and the tie-high gives that change a constant 1.
+set ::spare_open_kinds {diode}
 set ::spare_tie {sg13g2_tielo L_LO}
 set ::spare_tie_loads 8
 # An island's cells fill rows up to this width (um) before starting the next row.
-set ::spare_row_width 30.0
+set ::spare_row_width 34.0
 
 proc spare_master {name} {
   set master [[ord::get_db] findMaster $name]
@@ -71,7 +76,9 @@ proc spare_island_area {} {
   foreach cell [spare_island_plan] {
     set master [spare_master [lindex $cell 0]]
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
-    incr pins [llength [spare_inputs $master]]
+    if {[lindex [split [lindex $cell 1] _] 0] ni $::spare_open_kinds} {
+      incr pins [llength [spare_inputs $master]]
+    }
   }
   set ties [expr {($pins + $::spare_tie_loads - 1) / $::spare_tie_loads}]
   set tie [spare_master [lindex $::spare_tie 0]]
@@ -120,6 +127,9 @@ proc spare_island_add {index x y} {
     lassign $cell master_name kind
     set master [spare_master $master_name]
     set inputs [spare_inputs $master]
+    if {[lindex [split $kind _] 0] in $::spare_open_kinds} {
+      set inputs {}
+    }
     set inst [odb::dbInst_create $block $master ${tag}_$kind]
     if {$inst eq "NULL"} {
       fail "spares: cannot create ${tag}_$kind"
@@ -195,8 +205,9 @@ proc spare_protect {} {
 # One island goes into the densest such bin of each block of 2 x 2 bins,
 # which gives a pitch of two bins over the standard-cell area. Each unit
 # of spare_dense_units that leads no chosen bin then gets one island more,
-# in the bin without an island that holds most of its cells, and any left of
-# the revision's count go to the densest bins left.
+# in the bin without an island that holds most of its cells. Where that is
+# over the revision's count, the pitch islands in the sparsest bins are left
+# out, and where it is under, the rest go to the densest bins left.
 set ::spare_bin 130.0
 set ::spare_macro_clearance 10.0
 set ::spare_min_density 0.35
@@ -382,10 +393,23 @@ proc spare_sites {count} {
       dict set chosen $key dense
     }
   }
+
+  # Over the count, the pitch islands in the sparsest bins go first
+  set dropped 0
   if {[dict size $chosen] > $count} {
-    fail "spares: the pitch and the units take [dict size $chosen] islands, over the plan's $count"
+    set pitch [lsort -real -increasing -index 1 [lmap key [dict keys $chosen] { if {[dict get $chosen $key] ne "pitch"} continue; list $key [lindex [dict get $eligible $key] 0] }]]
+    foreach entry $pitch {
+      if {[dict size $chosen] <= $count} {
+        break
+      }
+      dict unset chosen [lindex $entry 0]
+      incr dropped
+    }
   }
-  puts "spares: $pitch_count islands on the pitch, [expr {[dict size $chosen] - $pitch_count}] more in dense bins"
+  if {[dict size $chosen] > $count} {
+    fail "spares: the dense units alone take [dict size $chosen] islands, over the plan's $count"
+  }
+  puts "spares: $pitch_count blocks on the pitch, $dropped of them left out for the count, [expr {[dict size $chosen] - $pitch_count + $dropped}] islands in dense bins"
 
   set sites {}
   foreach key [lsort -dictionary [dict keys $chosen]] {

@@ -69,6 +69,9 @@ set shrink_revision 0
 set band_units {combiner_out interpolator}
 set band_density 0.6
 
+# Extra options of the global placer
+set gpl_options {}
+
 # Spare islands (doc/plan.rst, Spare cells and metal-only changes)
 set spare_islands 24
 

@@ -43,5 +43,14 @@ set band_units {combiner_out interpolator align_buffer}
 # them in 19 rounds, and the worst launch and capture clocks differ by 0.2 ns.
 set layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 
-# Spare islands: two fewer than the base, for the utilization band's smaller headroom
-set spare_islands 22
+# Spare islands: fewer than the base, for the smaller room in its utilization band
+set spare_islands 18
+
+# The global placer's second timing-driven step, at an overflow of about 0.19,
+# applies its virtual repair's buffer changes to a spread placement, and the
+# wire length then jumps four to five times. Every earlier run ended only
+# because the divergence guard went back to a snapshot from before that step,
+# and with the release 1.1 netlist the shrunk revision's run did not diverge
+# and stalled at an overflow of 0.3 for 4,500 iterations (runs/025). Here the
+# placer undoes each timing-driven step's resizing, and repair follows placement.
+set gpl_options {-keep_resize_below_overflow 0}
