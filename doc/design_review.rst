@@ -1,7 +1,7 @@
 Wagtail-PIC design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan against the requirements added DR-28 to DR-32. A review of the first routed results against the requirements added R3-1 to R3-5, and a review of the shrunk revision's plan by concrete cases, by a reviewer who had only the requirements and the plan, added DR-33 to DR-40. Every finding below was folded into the plan (plan.rst) and the specification (interface.rst). The last column names the testbench run (``+test=NAME``), script or flow run that covers the finding.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan against the requirements added DR-28 to DR-32. A review of the first routed results against the requirements added R3-1 to R3-5, and a review of the shrunk revision's plan by concrete cases, by a reviewer who had only the requirements and the plan, added DR-33 to DR-40. A review of release 1.0 added R4-1 to R4-6, and a review of the plan for spare cells and metal-only changes by concrete cases, by a reviewer who had only the requirements, the specification and the plan, added R5-1 to R5-18. Every finding below was folded into the plan (plan.rst) and the specification (interface.rst). The last column names the testbench run (``+test=NAME``), script or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +237,123 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The shrunk plan left the timing at the new distances to the first global route, and the frozen netlist allows no new pipeline stage.
      - A trial global route of the shrunk revision before detailed routing. It found the crossings of the two-port macros and a clock net detoured 3.6 mm, and the revision's router adjustments follow from it.
      - runs/018, and the shrunk revision's sign-off
+   * - R4-1
+     - medium
+     - Release 1.0 rested on a clean build of one commit and an incremental make run at the release commit, and no single clean run at the release commit was on record. A clean clone of 501be2e later reproduced the sign-off figures to the last digit.
+     - A release run is one ``make signoff SIGNOFF_RECORD=1 SIGNOFF_FLAGS=--release`` from a clean clone at the release commit, and the README names it.
+     - the release 1.1 run (runs/026)
+   * - R4-2
+     - low
+     - ``make check-insertion-fails`` overwrote reports/check_insertion.txt, so the positive figures were left only in the make log.
+     - Each negative case writes a report of its own beside the positive one.
+     - ``make check-insertion-fails``
+   * - R4-3
+     - medium
+     - The hand-off views were built but not committed, so nothing showed that the files handed over were the signed-off ones.
+     - Each revision's LEF and its three Liberty models are committed under views/, each with a ``[[rebuilt]]`` row in its sign-off configuration.
+     - sign-off ``rebuilt`` in the release run
+   * - R4-4
+     - medium
+     - Mutant survivor 24 (line 3's macros enabled for every line 3 bus item) makes SRAM reads that no schedule asks for, and no test saw them.
+     - The sign-off bench may not reach inside the design, so a checker bound into the bench holds every enabled cycle of the ten macros to the memory schedule, as a project check of its own. Survivor 24 stays a survivor of sign-off's mutant run, since that run cannot use the checker.
+     - ``make check-sram-access`` and ``check-sram-access-fails`` (runs/024)
+   * - R4-5
+     - medium
+     - The setup margin at the slow corner was +0.132 ns (base) and +0.061 ns (shrunk), and spare islands could take it.
+     - Islands keep 20 um from every cell of the 100 worst setup paths at the placement estimate, and the run records give the worst paths before and after.
+     - runs/025 and runs/026
+   * - R4-6
+     - low
+     - integration.rst gave insertion figures (0.614 to 1.224 ns) that were in no run record.
+     - The insertion table is generated from the release run's check reports.
+     - ``make insertion-table``, ``insertion-table-fails``
+   * - R5-1
+     - high
+     - The review counted 34 blocks of 2 x 2 bins in the base and 28 in the shrunk revision, against counts of 24 and 22, so the site rule would stop the flow or break its own pitch.
+     - The count comes from the room in each band, and where the pitch and the units need more islands, the pitch islands in the sparsest bins are left out. Blocks are anchored at the core's lower left corner.
+     - the placement stage's spare report (runs/025)
+   * - R5-2
+     - medium
+     - The shrunk revision's room of 1,793 um2 was only 1.26 times the spread of routed area among release 1.0's runs, and nothing said what happens above the band.
+     - The shrunk revision carries 18 islands, and the plan names the first step if it still comes out above 55.5%.
+     - ``make check-final`` in the release run
+   * - R5-3
+     - low
+     - The island was described as 16 cells, and it had no room for further cells.
+     - The text counts the cells, and the rows are 34 um long.
+     - plan.rst, Spare mix
+   * - R5-4
+     - medium
+     - A counter that must wrap instead of saturating needs constants of 1, which the islands lacked.
+     - Each island has a tie-high.
+     - check_floorplan ``spares/islands``
+   * - R5-5
+     - medium
+     - A fix at the head of a long carry chain, such as the weak test's compare, may be 390 um from an island, and the plan gave no cost for distance.
+     - The plan gives the cost of distance and says that a fix on the paths that set the margin costs base masks.
+     - plan.rst, Count and sites
+   * - R5-6
+     - medium
+     - A new register bit used by the datapath needs two flops in two domains, and the plan did not say which clock branch or reset a spare flop takes.
+     - The plan names the branch and the reset by domain, and the inverters for a reset value of 1.
+     - plan.rst, Ties, clock, reset and scan
+   * - R5-7
+     - high
+     - Clocking a spare flop needs a leaf with room, and one more sink on a leaf of seven raises its slew and moves its other sinks' arrival.
+     - A used spare flop goes on a leaf of its branch with at most six sinks, and its change's sign-off times the leaf again, hold at the fast corner included. The spare flops stay off the tree until then.
+     - plan.rst, Ties, clock, reset and scan; the sign-off of the change that uses one
+   * - R5-8
+     - medium
+     - A spare buffer on a reset net at its fanout limit is itself a ninth load.
+     - One existing load moves to the buffer's output, and that flop's recovery and removal are timed again.
+     - plan.rst, Ties, clock, reset and scan
+   * - R5-9
+     - medium
+     - A used spare flop stays out of scan and is an unknown source in scan test.
+     - Kept as the price of a metal-only change. Its cone is masked in test, and the change's record lists the flops.
+     - plan.rst, Ties, clock, reset and scan
+   * - R5-10
+     - medium
+     - A metal-only change can add no diode, and a rerouted spare net can break the antenna ratio.
+     - Each island has an antenna diode, and the change takes a wire up a layer near the gate.
+     - check_floorplan ``spares/islands``
+   * - R5-11
+     - medium
+     - The detailed router moves neighbouring wires and clock trunks in an ECO, and the recipe gave the incremental route's steps out of order.
+     - The changed nets are routed in a scratch session with every other net held as a special net, and the incremental route opens before the edits.
+     - plan.rst, What a metal-only change may touch
+   * - R5-12
+     - medium
+     - ``frozen`` compares with a rebuilt database, which could differ from the released masks.
+     - make views writes a digest of the placement, committed at the release, which the change script compares its start with.
+     - views/REVISION/REVISION.placement.sha256
+   * - R5-13
+     - low
+     - The frozen set-up claimed that nothing on the grid's layers changes, though Metal1 and Metal5 are not held, and it named an except list that no kept item needs.
+     - The text says what is held and what the change script must compare itself.
+     - plan.rst, What a metal-only change may touch
+   * - R5-14
+     - medium
+     - ``equiv`` after a functional change would compare with a fresh synthesis that remaps the netlist, and fail on undecided points.
+     - The edit is applied as a patch in eco/ to a copy of the released synthesized netlist, which is then files.synth.
+     - plan.rst, What a metal-only change may touch
+   * - R5-15
+     - low
+     - The review took it that CI stops at global placement and never sees the islands.
+     - CI runs the whole placement stage, in which the islands are placed, and the floorplan check on the stitched design holds them.
+     - ``make ci`` (place, check-floorplan)
+   * - R5-16
+     - low
+     - The revision field could lose a cell to a repair step, nothing checked all sixteen, and the revision does not tell release 1.0 from 1.1.
+     - The floorplan check holds all sixteen cells and their wiring, and interface.rst says that the revision counts metal-only changes.
+     - check_floorplan ``spares/revision``, ``check-floorplan-fails``
+   * - R5-17
+     - medium
+     - The plan's RTL freeze section still described release 1.0 after the revision field changed the RTL.
+     - The section records the change, its reason and the figures that are measured again.
+     - plan.rst, RTL freeze
+   * - R5-18
+     - low
+     - A compare against a constant was said to take one NAND4, one NOR4 and a NOR2, which fits only some constants and needs inverters and a constant 1.
+     - The text gives the general cost.
+     - plan.rst, Spare mix

@@ -131,7 +131,7 @@ Memories
    * - ``u_align_first``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - First pulse delayed to the summer
-     - One write and one read per 2 cycles in all
+     - One write per 2 cycles. Each pair is read once for each of its two combined samples, so up to one read per cycle (runs/024)
 
 The single-port read is the tightest path of the block. Clock to ``A_DOUT`` is 6.38 to 6.69 ns at the slow corner (6.7 to 7.0 ns with the 5% derate), which leaves about 1 ns of the 8.333 ns period after uncertainty and setup. Read data therefore goes straight into a register bank placed along the macro's pin edge, and the macro clock must not arrive later than that bank. The two-port macros give about 5.3 ns and follow the same rule. Clocking the SRAMs early also helps their input hold, which is 0.85 to 0.92 ns at the slow corner and needs one or two delay cells on each of about 460 macro inputs, placed in the pin channels.
 
