@@ -317,7 +317,7 @@ Middle band and two-port macros
 
 The middle band, between the two register channels, loses the same 120.96 um, from 803.0 to 682.0 um. ``u_align_first`` stays where it is (y 306.60 to 443.57 um, MX), and ``u_align_second`` moves down with the north channel (y 841.68 to 978.65 um, R0), so the gap between their pin edges closes from 519.1 to 398.1 um. The band fence for the interpolator and combiner then spans y 449.82 to 835.38 um. At the base's density of 0.6 it would reach x 886.56 um, past the core's centre and into the room of the correlator and estimator, which take the whole loss of area. So the shrunk revision sizes it at 0.69, the base's density scaled by the utilization, and it reaches x 1,041.60 um instead of 1,170.24 um (1,034 um wide instead of 905).
 
-The shrunk revision also fences the align buffer's logic into the band. The fence is exclusive, so in the base the global placer keeps the align buffer's cells out of it and puts the write registers of ``u_align_second``, with the pairing registers (``held_sample``) and gates that feed them, in the north register channel, above the macro, on the far side from its pins. After global placement the registers move into the channel below the macro, but their input gates stay above. In the base that net still met timing (run 019). In the shrunk revision of run 019 the router took those gates' outputs round the 703 um wide macro, 0.39 pF on an ``sg13g2_o21ai_1``, and the first ECO round left -1.773 ns on them. With the align buffer inside the fence (its registers, and the gates that only they use), those cells lie on the pin side of both macros, and the fence, at the same density of 0.69, reaches x 846.72 um. A global route of the revision (runs/020) read -0.086 ns after repair, on one endpoint in the correlator, where run 019 read -1.753 ns on the align buffer's write data. The base keeps its two-unit fence, with which it is signed off.
+The shrunk revision also fences the align buffer's logic into the band. The fence is exclusive, so in the base the global placer keeps the align buffer's cells out of it and puts the write registers of ``u_align_second``, with the pairing registers (``held_sample``) and gates that feed them, in the north register channel, above the macro, on the far side from its pins. After global placement the registers move into the channel below the macro, but their input gates stay above. In the base that net still met timing (run 019). In the shrunk revision of run 019 the router took those gates' outputs round the 703 um wide macro, 0.39 pF on an ``sg13g2_o21ai_1``, and the first ECO round left -1.773 ns on them. With the align buffer inside the fence (its registers, and the gates that only they use), those cells lie on the pin side of both macros, and the fence, at the same density of 0.69, reaches x 846.72 um. A global route of the revision (runs/020) read -0.086 ns after repair, on one endpoint in the correlator, where run 019 read -1.753 ns on the align buffer's write data. The base keeps its two-unit fence, with which it is signed off. With the release 1.1 netlist the shrunk revision's global placement stalled at an overflow of 0.3 after the placer's second timing-driven step, which every earlier run had only survived because its divergence guard went back to a snapshot. The shrunk revision takes that step at an overflow of 0.30 instead of about 0.19, and placed at -0.12 ns with 868,493 um2 (runs/025).
 
 So the band's longest nets grow by about 130 um in x while the north SRAMs come 121 um closer to the south ones. The centre loop (132 cycles) and the SRAM read paths are register to register within one cycle, so the distances change only wire delay. The north strip's read data reach the correlator over 121 um less wire, and the interpolator's west end is about 130 um further from the align buffers' pins. A trial global route of the revision judged those paths before detailed routing (runs/018).
 

@@ -46,11 +46,13 @@ set layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 # Spare islands: fewer than the base, for the smaller room in its utilization band
 set spare_islands 18
 
-# The global placer's second timing-driven step, at an overflow of about 0.19,
-# applies its virtual repair's buffer changes to a spread placement, and the
-# wire length then jumps four to five times. Every earlier run ended only
-# because the divergence guard went back to a snapshot from before that step,
+# The global placer's second timing-driven step, at an overflow of about
+# 0.19, applies its virtual repair's buffer changes to a spread placement, and
+# the wire length then jumps four to five times. Every earlier run ended only
+# because the divergence guard went back to a snapshot from before that jump,
 # and with the release 1.1 netlist the shrunk revision's run did not diverge
-# and stalled at an overflow of 0.3 for 4,500 iterations (runs/025). Here the
-# placer undoes each timing-driven step's resizing, and repair follows placement.
-set gpl_options {-keep_resize_below_overflow 0}
+# and stalled at an overflow of 0.3 for 4,500 iterations (runs/025). Taken at
+# an overflow of 0.30 instead, the second step's changes are spread out again
+# before the guard's snapshot, which then comes at an overflow of 0.195 with
+# less wire than any earlier run's.
+set gpl_options {-timing_driven_net_reweight_overflow {64 30}}
