@@ -44,6 +44,8 @@ if {$spare eq "NULL" || $tie eq "NULL"} {
   puts "no spare_00_nand2_0 or revision tie of bit 3"
   exit 1
 }
+$spare setDoNotTouch 0
+[[$spare findITerm A] getNet] setDoNotTouch 0
 $spare setPlacementStatus PLACED
 [$spare findITerm A] disconnect
 $tie setDoNotTouch 0
