@@ -6,7 +6,7 @@ Wagtail-PIC is a flat hard block for IHP SG13G2, top cell ``wagtail``, running a
 Views
 -----
 
-``make views`` writes each revision's views into build/REVISION/views/, from the final database and the parasitics extracted from it. ``make check-views`` reads each one back with the tool that integration would use and fails when a read fails.
+``make views`` writes each revision's views into build/REVISION/views/, from the final database and the parasitics extracted from it. ``make check-views`` reads each one back with the tool that integration would use and fails when a read fails. The base's LEF, its three Liberty models and its placement digest from run 026 (release 1.1 at commit a21fa02) are committed in views/wagtail/ (``make views-commit``), and sign-off's ``rebuilt`` check holds them to the views of the build that it judges. The shrunk revision's views are not committed yet, because its release 1.1 build is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,7 @@ Clocks
      - 40 ns (25 MHz)
      - Scan shift and capture.
 
-The chip balances its clock network at 3.0 ns, and no clock pin of the block may arrive later. The table gives the insertion delay from the ``clk`` pin as ``make check-insertion`` measures it on the final database and the SPEF extracted from it at each corner. ``make insertion-table`` writes the table into insertion.rst from both revisions' reports, and names there the database each report was measured on.
+The chip balances its clock network at 3.0 ns, and no clock pin of the block may arrive later. The table gives the insertion delay from the ``clk`` pin as ``make check-insertion`` measures it on the final database and the SPEF extracted from it at each corner. ``make insertion-table`` writes the table into insertion.rst from both revisions' reports, and names there the database each report was measured on. The table now holds run 026's figures, the release run of release 1.1, whose shrunk revision is not signed off.
 
 .. include:: insertion.rst
 
@@ -132,6 +132,26 @@ The shrunk revision is the same synthesized netlist, placed, stitched, clocked a
 - The supply straps keep their x positions and are 120.96 um shorter.
 - Port budgets, clocks, resets and scan are unchanged. The scan chains are restitched, so the flops' order in each chain differs from the base's.
 - Its own figures are below.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both revisions carry islands of spare cells and a revision field that the metal layers can set, so that a fault found after the base layers are fixed can be mended in metal. The plan's section of the same name gives the reasons.
+
+A metal-only change follows these rules.
+
+- It redraws signal wiring on Metal1 to Metal5 and Via1 to Via4 only. It leaves every layer below Metal1 (Activ, GatPoly, the implants and Cont), every cell and its place, the filler cells, the power grid (Metal1 rails, Metal5 ring and straps, TopVia1, TopMetal1) and the pins as they are.
+- It starts from the released database rebuilt by make, and stops if that database's placement digest differs from the one committed in views/REVISION/REVISION.placement.sha256.
+- It only reconnects pins of placed cells: spares (``spare_*``), the revision field's tie cells and the logic being mended. Each island holds two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1``, an ``sg13g2_nand4_1``, an ``sg13g2_nor4_1``, an ``sg13g2_xor2_1``, an ``sg13g2_mux2_1``, an ``sg13g2_buf_4``, an ``sg13g2_dfrbpq_1``, an ``sg13g2_tiehi`` and an ``sg13g2_antennanp``, with their inputs on the island's five ``sg13g2_tielo`` cells. An input freed by the change goes back to a tie.
+- A spare flop that is used takes its clock from a leaf of its own clock branch that has at most six sinks, and its reset from its domain's reset buffers. It stays out of the scan chains, so its fan-out cone must be masked in scan test.
+- The revision in ID bits 7:0 is set by moving a bit's wire between the two tie cells of its pair (``u_axi_regs.u_revision.g_bit[N].u_high`` and ``.u_low``), which abut. Releases 1.0 and 1.1 read 0x01.
+- The change is signed off with its own configuration, whose ``[frozen]`` table starts from the released database and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``, with ``layers = ["TopVia1", "TopMetal1"]``.
+
+Each revision's islands, from the final databases of run 026 (``make spare-table``), follow. The shrunk revision's are those of a build that is not signed off (runs/026-release-1.1.rst), so its islands will move when it is built again.
+
+.. include:: spares_wagtail.rst
+
+.. include:: spares_wagtail_shrink.rst
 
 Figures
 -------

@@ -114,6 +114,6 @@ puts $handle ""
 set distances [lsort -real $distances]
 set median [lindex $distances [expr {[llength $distances] / 2}]]
 set high [lindex $distances [expr {int(0.95 * ([llength $distances] - 1))}]]
-puts $handle [format "Half of the %d registers have an island within %.0f um and 95%% within %.0f um (Manhattan, centre to centre). The farthest is ``%s``, %.0f um away." [llength $distances] [expr {$median / $dbu}] [expr {$high / $dbu}] $farthest_name [expr {$farthest / $dbu}]]
+puts $handle [format "Half of the %d registers have an island within %.0f um and 95%% within %.0f um (Manhattan, centre to centre). The farthest is ``%s``, %.0f um away." [llength $distances] [expr {$median / $dbu}] [expr {$high / $dbu}] [string map {\\ {}} $farthest_name] [expr {$farthest / $dbu}]]
 close $handle
 puts "spare_table: [dict size $islands] islands, $total cells, [format %.1f $total_area] um2, farthest register [format %.0f [expr {$farthest / $dbu}]] um, written to $out"
