@@ -6,7 +6,7 @@ One ``make signoff SIGNOFF_RECORD=1 SIGNOFF_FLAGS=--release`` from a clean clone
 Base
 ----
 
-The base reproduced run 025's development build exactly: the same placement report, the same final area (928,742.4 um2) and slack. BASE_VERDICT
+The base reproduced run 025's development build exactly: the same placement report, the same final area (928,742.4 um2) and slack. Its recording run gave ``SIGNOFF PASS wagtail: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` and wrote runs/signoff.csv, and the ``--release`` run gave ``SIGNOFF PASS wagtail: 30 passed; not applicable: frozen, rebuilt, levels, faults``. Every own check passed: the shift through all eight chains and the reset check on the final netlist, the insertion check, the floorplan check with the islands and the revision field, the GDS check, the views and their read-back, and every negative case.
 
 .. list-table::
    :header-rows: 1
@@ -16,16 +16,16 @@ The base reproduced run 025's development build exactly: the same placement repo
      - This run
    * - Setup, slow / typical / fast (``func``)
      - +0.132 / +1.271 / +1.760 ns
-     - BASE_SETUP
+     - +0.172 / +1.270 / +1.747 ns, ``shift`` +3.257 ns
    * - Hold, worst
      - +0.057 ns
-     - BASE_HOLD
+     - +0.050 ns
    * - Utilization (plan's definition)
      - 47.8% (918,564 um2)
      - 48.3% (928,742 um2), of which 24 islands take 5,399.7 um2
    * - Power, IR drop
      - 69.2 mW, 0.104%
-     - BASE_POWER
+     - 69.1 mW, 0.114% (1.36 mV)
    * - Insertion delay, latest (slow, ``clk``)
      - 1.936 ns
      - 1.972 ns
@@ -90,4 +90,4 @@ Setup on data paths passed, so the ``bf_valid`` path closed once extracted as ro
 Not done
 --------
 
-Release 1.1 is not declared, since the shrunk revision is not signed off. The shrunk revision's reset fan-out into the pulse store and the capture registers' output loads are the next work. Its ``--release`` run had not finished when this record was written.
+Release 1.1 is not declared, since the shrunk revision is not signed off. The shrunk revision's reset fan-out into the pulse store and the capture registers' output loads are the next work. Its ``--release`` run gave ``SIGNOFF FAIL wagtail_shrink (not signed off): 29 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults``, with the same misses. The pin comparison of the two revisions passed (160 pins in place, 27 ``dp_`` pins 120.96 um lower), and make exited with an error for the shrunk revision's sign-off.

@@ -347,3 +347,25 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 
      - 
      - 
+   * - `025 <025-spares-first-build.rst>`_ spares and revision field, first builds, shrunk placement trials
+     - 2026-12-26
+     - ccfe382 to a21fa02
+     - base: ECO to GDS, own checks, sign-off without ``--release``; shrunk: ECO to GDS (trial B), placement trials
+     - base +0.172 (flow); shrunk B -0.61 (flow)
+     - base 0.000
+     - base +0.05
+     - 0
+     - 
+     - base 928,742; shrunk B 934,135
+     - base 48.3%; shrunk B 55.8%
+   * - `026 <026-release-1.1.rst>`_ release run of release 1.1, clean clone
+     - 2026-12-26
+     - a21fa02
+     - both: RTL to GDS, own checks, views, ``signoff --record`` and ``--release``
+     - base +0.172; shrunk -1.080 (recovery)
+     - base 0.000; shrunk -59.03 (recovery)
+     - base +0.050; shrunk +0.046
+     - 0
+     - 0
+     - base 928,742; shrunk 926,157
+     - base 48.3%; shrunk 55.3%

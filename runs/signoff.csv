@@ -4,34 +4,34 @@ wagtail,bench_cycles,49532
 wagtail,bench_input_rate_permille,1000
 wagtail,bench_lag_latency_cycles,73
 wagtail,bench_output_rate_permille,1000
-wagtail,cell_area_um2,918564
+wagtail,cell_area_um2,928742
 wagtail,core_area_um2,2.75229e+06
 wagtail,die_area_um2,2.96104e+06
 wagtail,excepted_endpoints,9628
 wagtail,exceptions,8
-wagtail,hold_slack_ns,0.057263
+wagtail,hold_slack_ns,0.050462
 wagtail,max_delays_ns,8.333
 wagtail,period_ns,8.333
-wagtail,power_mw,69.1509
-wagtail,setup_slack_ns,0.132371
-wagtail,synth_cells,95037
+wagtail,power_mw,69.0888
+wagtail,setup_slack_ns,0.171791
+wagtail,synth_cells,96221
 wagtail,timed_endpoints,38386
-wagtail,wire_length_um,2.94146e+06
+wagtail,wire_length_um,3.00594e+06
 wagtail_shrink,bench_combine_latency_cycles,285
 wagtail_shrink,bench_cycles,49532
 wagtail_shrink,bench_input_rate_permille,1000
 wagtail_shrink,bench_lag_latency_cycles,73
 wagtail_shrink,bench_output_rate_permille,1000
-wagtail_shrink,cell_area_um2,919307
+wagtail_shrink,cell_area_um2,926157
 wagtail_shrink,core_area_um2,2.5049e+06
 wagtail_shrink,die_area_um2,2.70632e+06
-wagtail_shrink,excepted_endpoints,9636
+wagtail_shrink,excepted_endpoints,9642
 wagtail_shrink,exceptions,8
-wagtail_shrink,hold_slack_ns,0.061597
+wagtail_shrink,hold_slack_ns,0.045512
 wagtail_shrink,max_delays_ns,8.333
 wagtail_shrink,period_ns,8.333
-wagtail_shrink,power_mw,69.1954
-wagtail_shrink,setup_slack_ns,0.056267
-wagtail_shrink,synth_cells,95037
-wagtail_shrink,timed_endpoints,38390
-wagtail_shrink,wire_length_um,2.85827e+06
+wagtail_shrink,power_mw,68.992
+wagtail_shrink,setup_slack_ns,-1.0798
+wagtail_shrink,synth_cells,96221
+wagtail_shrink,timed_endpoints,38393
+wagtail_shrink,wire_length_um,2.85429e+06
