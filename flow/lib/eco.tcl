@@ -38,6 +38,27 @@ proc timing_net {name} {
   fail "no timing net for $name"
 }
 
+# The database pin of a pin name that OpenSTA reports. Register names carry
+# bus brackets, which the database holds escaped: findITerm with the
+# reported name missed u_pulse_store.captured[151]$_DFF_PN0_/Q in run 026,
+# and the driver buffers below passed over its 368 fF. A name that matches
+# no pin either way stops the stage.
+proc db_iterm {pin_name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm ne "NULL"} {
+    return $iterm
+  }
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set escaped [string map {[ \\[ ] \\]} $inst_name]
+  set iterm [$block findITerm $escaped[string range $pin_name $slash end]]
+  if {$iterm eq "NULL"} {
+    fail "no database pin for $pin_name"
+  }
+  return $iterm
+}
+
 # Electrical leftovers
 # repair_design left two such nets of run 014 as they were. A driver that
 # still breaks a slew or capacitance limit on the extracted wires gets an
@@ -52,8 +73,8 @@ proc buffer_electrical_drivers {prefix} {
     if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
       continue
     }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    set iterm [db_iterm $pin_name]
+    if {[$iterm getNet] eq "NULL"} {
       continue
     }
     set net [$iterm getNet]
@@ -220,9 +241,15 @@ if {$round == 2} {
     incr count
   }
 
-  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  # The resizer takes delay cells for buffers too: with the two small
+  # buffers barred, round 2 of run 026 split the shrunk revision's reset
+  # fan-out with an sg13g2_dlygate4sd3_1, which then drove 0.255 pF of
+  # routed wire in 2.16 ns and left recovery at -1.080 ns. The delay cells
+  # are barred here as well, and freed again for hold repair.
+  set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set_dont_use $weak_buffers
   repair_design
-  unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  unset_dont_use $weak_buffers
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
   # Port nets
