@@ -369,3 +369,14 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 0
      - base 928,742; shrunk 926,157
      - base 48.3%; shrunk 55.3%
+   * - `027 <027-eco-recovery-trial.rst>`_ ECO rounds 2 and 3 again on a copy of run 026's build
+     - 2026-12-26
+     - 38cd4e0
+     - both: ECO rounds 2 and 3, final extraction; shrunk ``signoff --only slack,electrical``
+     - base +0.172 (unchanged); shrunk +0.014 (sign-off), recovery +0.374
+     - base 0.000; shrunk 0.000 (sign-off)
+     - base +0.050; shrunk +0.046
+     - 0
+     - 0
+     - base 928,742; shrunk 926,402
+     - base 48.3%; shrunk 55.3%
