@@ -241,7 +241,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - Release 1.0 rested on a clean build of one commit and an incremental make run at the release commit, and no single clean run at the release commit was on record. A clean clone of 501be2e later reproduced the sign-off figures to the last digit.
      - A release run is one ``make signoff SIGNOFF_RECORD=1 SIGNOFF_FLAGS=--release`` from a clean clone at the release commit, and the README names it.
-     - run 026 at a21fa02 (runs/026-release-1.1.rst), whose shrunk revision did not close
+     - run 028 at 38cd4e0 (runs/028-release-1.1.rst), release 1.1's release run; run 026 at a21fa02 before it, whose shrunk revision did not close
    * - R4-2
      - low
      - ``make check-insertion-fails`` overwrote reports/check_insertion.txt, so the positive figures were left only in the make log.
@@ -251,7 +251,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - The hand-off views were built but not committed, so nothing showed that the files handed over were the signed-off ones.
      - Each revision's LEF and its three Liberty models are committed under views/, each with a ``[[rebuilt]]`` row in its sign-off configuration, once the revision's release build is signed off.
-     - the base's views of run 026 in views/wagtail/, ``signoff --only rebuilt`` on run 026's build (4 of 4); the shrunk revision's views wait for its sign-off
+     - views/wagtail/ (run 026, equal to run 028's) and views/wagtail_shrink/ (run 028); the base's four rows passed in run 028's release run, and ``signoff --only rebuilt`` on run 028's shrunk build (runs/028-release-1.1.rst)
    * - R4-4
      - medium
      - Mutant survivor 24 (line 3's macros enabled for every line 3 bus item) makes SRAM reads that no schedule asks for, and no test saw them.

@@ -6,7 +6,7 @@ Wagtail-PIC is a flat hard block for IHP SG13G2, top cell ``wagtail``, running a
 Views
 -----
 
-``make views`` writes each revision's views into build/REVISION/views/, from the final database and the parasitics extracted from it. ``make check-views`` reads each one back with the tool that integration would use and fails when a read fails. The base's LEF, its three Liberty models and its placement digest from run 026 (release 1.1 at commit a21fa02) are committed in views/wagtail/ (``make views-commit``), and sign-off's ``rebuilt`` check holds them to the views of the build that it judges. The shrunk revision's views are not committed yet, because its release 1.1 build is not signed off.
+``make views`` writes each revision's views into build/REVISION/views/, from the final database and the parasitics extracted from it. ``make check-views`` reads each one back with the tool that integration would use and fails when a read fails. Each revision's LEF, its three Liberty models and its placement digest from release 1.1's release run (run 028 at commit 38cd4e0; the base's files are run 026's, which run 028 built again byte for byte) are committed in views/REVISION/ (``make views-commit``), and sign-off's ``rebuilt`` check holds them to the views of the build that it judges.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,7 @@ Clocks
      - 40 ns (25 MHz)
      - Scan shift and capture.
 
-The chip balances its clock network at 3.0 ns, and no clock pin of the block may arrive later. The table gives the insertion delay from the ``clk`` pin as ``make check-insertion`` measures it on the final database and the SPEF extracted from it at each corner. ``make insertion-table`` writes the table into insertion.rst from both revisions' reports, and names there the database each report was measured on. The table now holds run 026's figures, the release run of release 1.1, whose shrunk revision is not signed off.
+The chip balances its clock network at 3.0 ns, and no clock pin of the block may arrive later. The table gives the insertion delay from the ``clk`` pin as ``make check-insertion`` measures it on the final database and the SPEF extracted from it at each corner. ``make insertion-table`` writes the table into insertion.rst from both revisions' reports, and names there the database each report was measured on. The table now holds run 028's figures, release 1.1's release run.
 
 .. include:: insertion.rst
 
@@ -147,7 +147,7 @@ A metal-only change follows these rules.
 - The revision in ID bits 7:0 is set by moving a bit's wire between the two tie cells of its pair (``u_axi_regs.u_revision.g_bit[N].u_high`` and ``.u_low``), which abut. Releases 1.0 and 1.1 read 0x01.
 - The change is signed off with its own configuration, whose ``[frozen]`` table starts from the released database and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``, with ``layers = ["TopVia1", "TopMetal1"]``.
 
-Each revision's islands, from the final databases of run 026 (``make spare-table``), follow. The shrunk revision's are those of a build that is not signed off (runs/026-release-1.1.rst), so its islands will move when it is built again.
+Each revision's islands, from the final databases of run 028, release 1.1's release run (``make spare-table``), follow. They are the islands of run 026 too, since the flow changed only after placement between the two runs.
 
 .. include:: spares_wagtail.rst
 

@@ -419,7 +419,7 @@ The spares are counted in the utilization (Floorplan above), so their area comes
    utilization              48.29%                 55.40%
    room to the band's top   3,952 um2              1,740 um2
 
-The shrunk revision has six islands fewer because its band leaves the least room: 1,740 um2 is only a little more than the 1,428 um2 spread of routed area among three runs of release 1.0's base. If a routed shrunk revision still comes out above 55.5%, it drops the second inverter and the buffer from its islands (441 um2) before anything else changes. Run 026 routed the base at 928,742 um2 (48.3%) and the shrunk revision at 926,157 um2 (55.3%), both inside their bands.
+The shrunk revision has six islands fewer because its band leaves the least room: 1,740 um2 is only a little more than the 1,428 um2 spread of routed area among three runs of release 1.0's base. If a routed shrunk revision still comes out above 55.5%, it drops the second inverter and the buffer from its islands (441 um2) before anything else changes. Run 026 routed the base at 928,742 um2 (48.3%) and the shrunk revision at 926,157 um2 (55.3%), both inside their bands, and release 1.1's release run, run 028, at 928,742 um2 and 926,402 um2 (48.3% and 55.3%).
 
 The islands are placed after global placement, when the placer has shown where the logic lies. The core is cut into bins of 130 um from its lower left corner, and a bin can take an island when the island lies out of every macro (with a 10 um clearance) and out of every register channel under a macro's pin edge, when the bin's cells fill at least 35% of it, and when no cell of the 100 worst setup paths at the placement estimate lies within 20 um of the island. The last rule keeps the spares off the paths that set the margin (``u_combiner_out.bank_fetch`` to ``u_align_buffer.second_read_address_q`` in release 1.0, +0.132 ns), where an island would push their cells apart. One island goes into the densest eligible bin of each block of 2 x 2 bins, a pitch of about 260 um over the standard-cell area. A dense unit (correlator, estimator, interpolator, combiner, register file or input stage) that leads in none of those bins gets one island more, in the eligible bin without an island that holds the most of its cells. If that is more than the revision's count, the pitch islands in the sparsest bins are left out, and if it is less, the rest go to the densest bins left, which lie in the dense units. The flow stops if the dense units alone need more than the count. Each revision's islands, their cells and the distances from the registers to them are listed in integration.rst, from the final database. In run 026 half of the registers had an island within about 145 um and 95% within about 335 um (Manhattan), in both revisions. The farthest, up to 617 um away, are SRAM capture and address registers in the channels, where no island may stand.
 

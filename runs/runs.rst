@@ -380,3 +380,14 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 0
      - base 928,742; shrunk 926,402
      - base 48.3%; shrunk 55.3%
+   * - `028 <028-release-1.1.rst>`_ release run of release 1.1, clean clone
+     - 2026-12-26
+     - 38cd4e0
+     - both: RTL to GDS, own checks, views, ``signoff --record`` and ``--release``; SIGNOFF PASS for both
+     - base +0.172; shrunk +0.014
+     - base 0.000; shrunk 0.000
+     - base +0.050; shrunk +0.046
+     - 0
+     - 0
+     - base 928,742; shrunk 926,402
+     - base 48.3%; shrunk 55.3%

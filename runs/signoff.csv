@@ -22,16 +22,16 @@ wagtail_shrink,bench_cycles,49532
 wagtail_shrink,bench_input_rate_permille,1000
 wagtail_shrink,bench_lag_latency_cycles,73
 wagtail_shrink,bench_output_rate_permille,1000
-wagtail_shrink,cell_area_um2,926157
+wagtail_shrink,cell_area_um2,926402
 wagtail_shrink,core_area_um2,2.5049e+06
 wagtail_shrink,die_area_um2,2.70632e+06
 wagtail_shrink,excepted_endpoints,9642
 wagtail_shrink,exceptions,8
-wagtail_shrink,hold_slack_ns,0.045512
+wagtail_shrink,hold_slack_ns,0.045588
 wagtail_shrink,max_delays_ns,8.333
 wagtail_shrink,period_ns,8.333
-wagtail_shrink,power_mw,68.992
-wagtail_shrink,setup_slack_ns,-1.0798
+wagtail_shrink,power_mw,68.9993
+wagtail_shrink,setup_slack_ns,0.013777
 wagtail_shrink,synth_cells,96221
 wagtail_shrink,timed_endpoints,38393
-wagtail_shrink,wire_length_um,2.85429e+06
+wagtail_shrink,wire_length_um,2.85448e+06
