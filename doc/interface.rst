@@ -305,7 +305,7 @@ The registers sit on ``clk_axi``. Addresses are byte addresses of 32-bit words, 
    * - 0x00
      - ID
      - RO
-     - [31:16] 0x5750, [15:8] ``LAG_COUNT``, [7:0] revision 0x01
+     - [31:16] 0x5750, [15:8] ``LAG_COUNT``, [7:0] revision 0x02
      - 
    * - 0x04
      - SETTINGS
@@ -335,17 +335,21 @@ The registers sit on ``clk_axi``. Addresses are byte addresses of 32-bit words, 
    * - 0x18
      - FRAMING
      - RO
-     - [15:0] early starts, wrapping
+     - [15:0] early starts, saturating at 0xFFFF
      - 0
    * - 0x1C
      - ORPHANS
      - RO
-     - [15:0] orphan second pulses, wrapping
+     - [15:0] orphan second pulses, saturating at 0xFFFF
      - 0
 
-The revision in ID counts the block's metal-only changes. It is 0x01 in releases 1.0 and 1.1, whose function is the same, and a change made in the metal layers alone sets the next value.
+The revision in ID counts the block's metal-only changes, and a change made in the metal layers alone sets the next value. Releases 1.0 and 1.1 read revision 0x01 and wrap all four counters.
 
-An event of TRANSMITS, FRAMING or ORPHANS belongs to the ``clk`` edge E that accepts its ``bf_start`` sample, and a WEAK event to the edge E after which ``dp_valid`` is high for a weak result. It is counted at the first ``clk_axi`` edge at or after edge E + 2. Two events of one counter can fall within one ``clk_axi`` cycle (two early starts on consecutive samples, for example), and both are counted. A read at a ``clk_axi`` edge sees the events counted at earlier edges. A core reset loses no event whose edge E is at or before its edge A, and a weak result whose ``dp_valid`` would rise at edge A + 1 is neither sent nor counted. While ``rst_axi_n`` is in effect inside the block (edges A + 2 to R + 1 of that reset), no event is counted.
+An event of TRANSMITS, FRAMING or ORPHANS belongs to the ``clk`` edge E that accepts its ``bf_start`` sample, and a WEAK event to the edge E after which ``dp_valid`` is high for a weak result. It is counted at the first ``clk_axi`` edge at or after edge E + 2. Two events of one counter can fall within one ``clk_axi`` cycle (two early starts on consecutive samples, for example), and both are counted at that edge unless the counter saturates. A read at a ``clk_axi`` edge sees the events counted at earlier edges.
+
+TRANSMITS and WEAK wrap from 0xFFFF to 0, and software takes their differences modulo 2^16. FRAMING and ORPHANS saturate. Once one of them reads 0xFFFF it stays there until it is cleared by COUNTER_CLEAR or ``rst_axi_n``, and the events that reach it meanwhile are lost. An event that would take it past 0xFFFF is lost as well. Two events counted at one edge at 0xFFFE therefore give 0xFFFF, and two at 0xFFFD give 0xFFFF exactly.
+
+A core reset loses no event whose edge E is at or before its edge A, and a weak result whose ``dp_valid`` would rise at edge A + 1 is neither sent nor counted. It clears no counter, and a saturated counter stays at 0xFFFF through it. While ``rst_axi_n`` is in effect inside the block (edges A + 2 to R + 1 of that reset), no event is counted, and the reset clears all four counters whether or not they are saturated.
 
 STATUS is meant for polling. Bit 0 follows the accepted samples within two ``clk`` cycles, and bit 1 follows the start and end of a combined pulse within four.
 
@@ -365,7 +369,9 @@ Requests that meet
    * - A read and a write of one register accepted at one edge
      - The read returns the value from before the write.
    * - A counter clear at the ``clk_axi`` edge at which events are counted
-     - The clear acts first and the events are then counted, so the counter reads 1 or 2.
+     - The clear acts first and the events are then counted, also when the counter was at 0xFFFF. The counter then reads 1 or 2.
+   * - A read of FRAMING or ORPHANS at the ``clk_axi`` edge at which the counter reaches 0xFFFF
+     - The read returns the value from before that edge (0xFFFE or 0xFFFD). Later reads return 0xFFFF until the counter is cleared.
    * - A SETTINGS write at the edge that accepts a ``bf_start``
      - The pulse keeps the old settings, and a second pulse's fate is decided by the old enable.
    * - The second-pulse buffer's write and read ports
