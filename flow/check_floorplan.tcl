@@ -475,6 +475,15 @@ item [expr {$open == 0}] scan/chains [expr {$open ? "not stitched: $open scan in
 # Spares
 # Every island holds the whole mix, fixed, its inputs on its own tie nets and
 # its outputs open, and its gates and ties are dont_touch.
+# A metal-only change lists the spares that it wires into the design
+# (USED_SPARES): every input of theirs must be on a driven net, which an
+# unused input's island tie is.
+set used_spares {}
+if {[info exists ::env(USED_SPARES)]} {
+  set handle [open $::env(USED_SPARES)]
+  set used_spares [split [string trim [read $handle]]]
+  close $handle
+}
 set islands [dict create]
 set spare_faults {}
 foreach inst [spare_instances] {
@@ -505,6 +514,12 @@ dict for {island members} $islands {
         continue
       }
       set net [$term getNet]
+      if {[$inst getName] in $used_spares} {
+        if {[$term isInputSignal] && ($net eq "NULL" || [$net getFirstOutput] eq "NULL" && ![llength [$net getBTerms]])} {
+          lappend spare_faults "[$inst getName]/[[$term getMTerm] getName] of a used spare is on no driven net"
+        }
+        continue
+      }
       if {$kind in $spare_open_kinds} {
         if {$net ne "NULL"} {
           lappend spare_faults "[$inst getName]/[[$term getMTerm] getName] is on [$net getName]"
@@ -526,11 +541,17 @@ dict for {island members} $islands {
   }
 }
 set spare_area [expr {[dict size $islands] * [spare_island_area]}]
+foreach name $used_spares {
+  if {[[ord::get_db_block] findInst $name] eq "NULL" || ![string match spare_* $name]} {
+    lappend spare_faults "no used spare $name"
+  }
+}
 item [expr {[dict size $islands] == $spare_islands && ![llength $spare_faults]}] spares/islands \
-  "[dict size $islands] islands of $spare_islands, [llength [spare_instances]] cells, [format %.1f $spare_area] um2[expr {[llength $spare_faults] ? ", [llength $spare_faults] faults: [lrange $spare_faults 0 3]" : ""}]"
+  "[dict size $islands] islands of $spare_islands, [llength [spare_instances]] cells, [llength $used_spares] used, [format %.1f $spare_area] um2[expr {[llength $spare_faults] ? ", [llength $spare_faults] faults: [lrange $spare_faults 0 3]" : ""}]"
 
 # Revision field: each bit's pair abuts in one row, fixed and dont_touch, and
-# the bit reads the cell that revision 0x01 selects.
+# the bit reads the cell that the revision selects (0x01 unless REVISION says otherwise).
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : 0x01}]
 set revision_faults {}
 if {[catch {revision_cells} cells]} {
   lappend revision_faults $cells
@@ -548,8 +569,8 @@ foreach {high low} $cells {
     }
   }
   regexp {g_bit\\?\[(\d+)} [$high getName] -> bit
-  set used [expr {(0x01 >> $bit) & 1 ? $high : $low}]
-  set unused [expr {(0x01 >> $bit) & 1 ? $low : $high}]
+  set used [expr {($revision >> $bit) & 1 ? $high : $low}]
+  set unused [expr {($revision >> $bit) & 1 ? $low : $high}]
   foreach {inst wanted} [list $used 1 $unused 0] {
     set connected 0
     foreach term [$inst getITerms] {
@@ -563,7 +584,7 @@ foreach {high low} $cells {
   }
 }
 item [expr {[llength $cells] == 16 && ![llength $revision_faults]}] spares/revision \
-  "[llength $cells] tie cells of the revision field[expr {[llength $revision_faults] ? ", [llength $revision_faults] faults: [lrange $revision_faults 0 3]" : ", each bit's pair abutting, revision 0x01"}]"
+  "[llength $cells] tie cells of the revision field[expr {[llength $revision_faults] ? ", [llength $revision_faults] faults: [lrange $revision_faults 0 3]" : ", each bit's pair abutting, revision [format 0x%02X $revision]"}]"
 
 # Open items
 # The project's own rows of the pending list have keys without a colon. A

@@ -112,19 +112,6 @@ from = ["rst_n", "rst_axi_n"]
 modes = ["shift"]
 reason = "test_mode bypasses reset_sync, so the tester drives the clear pins straight from the reset pins and holds them steady while it shifts"
 
-# Hand-off views, copied from the build into views/ by make views-commit
-[[rebuilt]]
-committed = "views/wagtail_shrink/wagtail_shrink.lef"
-built = "$build/views/wagtail_shrink.lef"
-
-[[rebuilt]]
-committed = "views/wagtail_shrink/wagtail_shrink_slow.lib"
-built = "$build/views/wagtail_shrink_slow.lib"
-
-[[rebuilt]]
-committed = "views/wagtail_shrink/wagtail_shrink_typ.lib"
-built = "$build/views/wagtail_shrink_typ.lib"
-
-[[rebuilt]]
-committed = "views/wagtail_shrink/wagtail_shrink_fast.lib"
-built = "$build/views/wagtail_shrink_fast.lib"
+# Hand-off views
+# views/ holds release 1.2's views, which signoff/wagtail_shrink_eco.toml holds with
+# [[rebuilt]] rows. Release 1.1's committed views are those of commit 61d2289.
