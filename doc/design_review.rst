@@ -1,7 +1,7 @@
 Wagtail-PIC design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan against the requirements added DR-28 to DR-32. A review of the first routed results against the requirements added R3-1 to R3-5, and a review of the shrunk revision's plan by concrete cases, by a reviewer who had only the requirements and the plan, added DR-33 to DR-40. A review of release 1.0 added R4-1 to R4-6, and a review of the plan for spare cells and metal-only changes by concrete cases, by a reviewer who had only the requirements, the specification and the plan, added R5-1 to R5-18. Every finding below was folded into the plan (plan.rst) and the specification (interface.rst). The last column names the testbench run (``+test=NAME``), script or flow run that covers the finding.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan against the requirements added DR-28 to DR-32. A review of the first routed results against the requirements added R3-1 to R3-5, and a review of the shrunk revision's plan by concrete cases, by a reviewer who had only the requirements and the plan, added DR-33 to DR-40. A review of release 1.0 added R4-1 to R4-6, and a review of the plan for spare cells and metal-only changes by concrete cases, by a reviewer who had only the requirements, the specification and the plan, added R5-1 to R5-18. A review of release 1.1 added R6-1 to R6-5, and a review of release 1.2's plan by concrete cases, by a reviewer who had only the requirements, the specification and the plan, added R7-1 to R7-17. Every finding below was folded into the plan (plan.rst) and the specification (interface.rst), except R6-3 and R6-5, which change the base layers and stay open for the next release that rebuilds them. The last column names the testbench run (``+test=NAME``), script or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -357,3 +357,113 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A compare against a constant was said to take one NAND4, one NOR4 and a NOR2, which fits only some constants and needs inverters and a constant 1.
      - The text gives the general cost.
      - plan.rst, Spare mix
+   * - R6-1
+     - note
+     - Release 1.1 was built again from a clean clone of 61d2289 with ``make signoff SIGNOFF_FLAGS=--release``: both revisions passed, ``record`` matched runs/signoff.csv, and setup, hold and power agreed with run 028 (+0.171791 and +0.013777 ns, +0.050462 and +0.045588 ns, 69.09 and 69.00 mW).
+     - Nothing to mend. Release 1.2's release run builds release 1.1's databases again, and its metal stage stops unless their final DEF equals run 028's.
+     - eco/release_1.1.sha256, the metal stage in ``make signoff``
+   * - R6-2
+     - low
+     - integration.rst, Figures, still gave release 1.0's run 023 after release 1.1.
+     - The figures table is generated from the release run's record (runs/signoff.csv) and names the run and commit.
+     - flow/figures_table.py (``make figures-table``), doc/figures.rst
+   * - R6-3
+     - medium, open
+     - The shrunk revision's ``bf_valid`` to ``bf_ready`` path had +0.014 ns at sign-off and -0.128 ns in the flow's own timing. The flow reads the SDC before the parasitics, so the input budgets' reference register is picked on unloaded clock wires and lands 135 ps late. The path holds seven gates of this cycle's ``bf_valid``.
+     - Open for the next base-layer release: read the parasitics before the SDC in the flow's timing sessions, and give ``bf_ready`` registered state alone. Release 1.2 keeps release 1.1's base layers, so neither can change now.
+     - runs/029-port-reference.rst
+   * - R6-4
+     - medium
+     - The register file, where a late fix is likeliest, is near one island in the base and none in the shrunk revision.
+     - Release 1.2 measured the cost: three of each revision's four islands are 230 to 680 um from what they read, the clear had to move to the near island to meet setup, and long nets needed antenna mends. The plan asks the next base-layer release for two islands within 150 um of the counters.
+     - plan.rst, Release 1.2 in metal; doc/metal_nets_*.rst; runs/030
+   * - R6-5
+     - medium, open
+     - Every global placement ends through the placer's divergence guard, or by moving its second timing-driven step (runs/025, flow/wagtail_shrink/setup.tcl), which is fragile for the next base-layer release.
+     - Open for the next base-layer release, whose placement settings must converge without the guard. Release 1.2 does not place.
+     - runs/025
+   * - R7-1
+     - note
+     - The gate list, worked through every counter value with the clear and up to two events, gave the specification's count in every case.
+     - Nothing to mend.
+     - eco/edit.json checked against the rule over every counter value, clear and tally of 0 to 3; sign-off ``rtl``
+   * - R7-2
+     - medium
+     - The plan's gate table left the pins unstated. The NOR2 wired to p[1] rather than its inverse, or the mux's inputs swapped, fail most cases, and ``equiv`` would not see it, since both of its sides take the same edit.
+     - The table gives every pin as eco/edit.json wires it. ``rtl``, against the changed RTL, and the testbench on the changed RTL catch such a wiring.
+     - plan.rst, Release 1.2 in metal; sign-off ``rtl``, ``counters`` and ``resets``
+   * - R7-3
+     - low
+     - Three events at one edge wrap 0xFFFD to 0x0000. The specification excludes them, and the plan credited the RTL's assertion with the agreement of RTL and layout, which comes from the RTL stating the same cut.
+     - The plan says so, names the tally as a binary count and says what would bring three events. integration.rst asks for ``clk_axi_en`` from reset on.
+     - the assertion in rtl/axi_regs.sv, in every bench run
+   * - R7-4
+     - medium
+     - The path from the tally to the counters has 8.08 ns, less than the clear's, and the plan did not say where the islands read the tally.
+     - The islands read it behind its hold delay cells, and sign-off times it in both revisions.
+     - sign-off ``slack`` (runs/030)
+   * - R7-5
+     - medium
+     - The clear now passes the adder's carry chain, and the first trial missed by 0.380 and 0.415 ns.
+     - The clear enters the near island's NOR4 directly, and the far island takes bits 9 to 1, so no long wire lies between the clear and the adder but the near island's.
+     - sign-off ``slack`` (runs/030)
+   * - R7-6
+     - medium
+     - The reach from the counters to the islands is up to 680 um, the far-to-near wire was not listed, and the counter outputs gain load against the fanout limit of 8.
+     - Every rewired net, the far-to-near wire included, is listed with length, sinks and slow-corner delay. A fanout of 9 in the first trials moved the clear off its inverter and the mends to one input each.
+     - doc/metal_nets_*.rst; sign-off ``electrical``
+   * - R7-7
+     - medium
+     - Each island has few mends, extra gate area may not be enough, and a mend in an island does not sit on an adder pin's segment.
+     - The script mends each reported net from the island of its breaking pin or the nearest one, fails when none is free, checks antennas again after each reroute and gives up after three rounds.
+     - eco/metal.tcl; sign-off ``antenna`` (runs/030)
+   * - R7-8
+     - medium
+     - A mend gate could be left with a loose input, and using the buffer spends the island's strong driver.
+     - Every input of a used spare must be on a driven net (a free input stays on its tie), which the floorplan check on the changed database holds. The buffer is the last mend.
+     - check_floorplan ``spares/islands`` with USED_SPARES
+   * - R7-9
+     - medium
+     - ``frozen`` does not hold the Metal1 rails, the Metal5 straps or the masks, ``equiv`` proves only that both sides took the same edit, and the plan did not say how ``rtl`` closes.
+     - The script compares the grid's special shapes before and after each round, ``make check-masks`` lists the changed layers, and ``rtl`` passed against the changed RTL in the trial and in the release run.
+     - eco/metal.tcl, ``check-masks``, sign-off ``rtl``
+   * - R7-10
+     - low
+     - The base layers are compared with a rebuild of release 1.1, not with its taped-out masks, so a changed kit or tool would move both sides alike.
+     - The rebuild must give run 028's final DEF byte for byte, and the stage inputs must be release 1.1's files. A GDS digest of run 028 was not recorded, since its stream carries a date.
+     - eco/release_1.1.sha256, ``check-frozen-sources``
+   * - R7-11
+     - medium
+     - Nothing checked before the build that the flow files are release 1.1's.
+     - ``make check-frozen-sources`` compares every file that release 1.1's stages read with commit 38cd4e0, in CI and at the start of ``make signoff``, and fails on a changed copy.
+     - ``check-frozen-sources``, ``check-frozen-sources-fails``
+   * - R7-12
+     - medium
+     - Capture values change with the fix, so release 1.1's test patterns mis-compare, and the new gates' faults are untested.
+     - integration.rst asks for patterns from release 1.2's netlist. The new gates' coverage was not measured.
+     - integration.rst, Release 1.2
+   * - R7-13
+     - low
+     - The plan did not list release 1.2's views.
+     - The committed views are release 1.2's, held by ``[[rebuilt]]`` rows in each changed revision's configuration.
+     - views/, signoff/*_eco.toml
+   * - R7-14
+     - low
+     - The count of rewired nets did not add up.
+     - The net tables list every rewired net as the script reports it.
+     - doc/metal_nets_*.rst
+   * - R7-15
+     - medium
+     - The revision-field text still said revision 0x01, and the floorplan check fixed 0x01.
+     - The text says each metal-only release takes the next value, and the check takes the revision as a parameter (0x02 for the changed databases).
+     - check_floorplan ``spares/revision`` in ``check-final``
+   * - R7-16
+     - medium
+     - CI ran only release 1.1's testbench, and the reset and read cases needed directed runs. The specification leaves open whether an event at a core reset's edge A + 1 is counted.
+     - CI runs the function checks on release 1.2's RTL, model and testbench, whose ``counters`` and ``resets`` runs take both counters through 0xFFFD, 0xFFFE and 0xFFFF with clears, reads and both resets. The edge A + 1 question stays with the specification as it was.
+     - ``ci-function``, ``counters``, ``resets``
+   * - R7-17
+     - low
+     - Neighbouring wires that the router moves can take margin from tight paths.
+     - Sign-off times every path of the changed layout, and a goal bounds the rerouted nets. In the trial two moved neighbours pushed one net in each revision over 300 fF, so a second round routes every net over a limit again with double spacing.
+     - eco/metal_drive.tcl; sign-off ``electrical`` (runs/030)

@@ -153,6 +153,37 @@ Each revision's islands, from the final databases of run 028, release 1.1's rele
 
 .. include:: spares_wagtail_shrink.rst
 
+Release 1.2
+-----------
+
+Release 1.2 makes FRAMING and ORPHANS saturate at 0xFFFF and sets the ID's revision to 0x02 (interface.rst, Registers), in the metal layers alone, in both revisions. Every cell, its place, the filler cells, the pins and the power grid are release 1.1's. The logic, its islands and the reasons are in plan.rst, Release 1.2 in metal.
+
+Mask layers
+~~~~~~~~~~~
+
+The change alters nine mask layers in each revision, Metal1 to Metal5 and Via1 to Via4, and no other. Every layer below Metal1, TopVia1, TopMetal1 and the rest are identical to release 1.1's in both revisions (run 030's trial on the shrunk revision: ``PASS compare_layers: changed Metal1.drawing, Metal2.drawing, Via1.drawing, Via2.drawing, Metal3.drawing, Via3.drawing, Metal4.drawing, Via4.drawing, Metal5.drawing``).
+
+The comparison is ``make check-masks`` (flow/compare_layers.py), which XORs release 1.1's GDS with release 1.2's layer by layer and fails if a layer outside Metal1 to Metal5 and Via1 to Via4 differs. ``make check-masks-fails`` moves one shape on Activ in a copy of release 1.1's GDS, and the comparison must fail on it.
+
+Cells and nets
+~~~~~~~~~~~~~~
+
+The tables below list, for each revision, every net that the change rewired, with its routed length and its slow-corner delay, and every cell that it wired in: the spare gates by island and function, the antenna mends and the two tie cells of the revision field. No spare flop is used. Nets that the detailed router moved to clear its own spacing are not listed. Sign-off's ``frozen`` check counts them, and a goal in each revision's configuration bounds their number.
+
+.. include:: metal_nets_wagtail.rst
+
+.. include:: metal_nets_wagtail_shrink.rst
+
+Test and clocks
+~~~~~~~~~~~~~~~
+
+The scan chains are release 1.1's. The spare gates that the change uses are combinational and feed the counter registers, which are scan flops, so they are observed in capture. Capture values change for counters near 0xFFFF and for the ID word, so test patterns must be generated again from release 1.2's netlist (views/REVISION/REVISION.v from the build). The new gates' fault coverage was not measured. The saturation logic assumes at most two events of a counter at a bus edge, which holds while ``clk_axi_en`` is high in every second ``clk`` cycle from reset on (interface.rst, Clocks).
+
+Views
+~~~~~
+
+The committed LEF, Liberty models and placement digest in views/REVISION/ are release 1.2's, and each changed revision's configuration holds them with ``[[rebuilt]]`` rows. The LEF and the placement digest are byte for byte release 1.1's, since no pin, obstruction or cell moved, and the Liberty models differ in the timing of the paths that the change touched. Release 1.1's views are in the repository at commit 61d2289.
+
 Figures
 -------
 

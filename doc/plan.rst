@@ -354,9 +354,9 @@ What a metal-only change may touch
 
 A metal-only change may redraw the signal wiring on Metal1 to Metal5 and the vias between them (Via1 to Via4). It must not touch any layer below Metal1 (Activ, GatPoly, the implants and Cont), the cells and their places, or the filler cells, and it leaves the power grid as it is: the Metal1 rails, the Metal5 ring and straps, TopVia1 and TopMetal1. TopMetal2 is the chip's.
 
-The change is a script on the released database 6_final.odb, rebuilt by make from the release's commit. The script first compares the database's placement (every instance's master, place and orientation, fill included) with a digest recorded at the release, and stops on any difference, so that it cannot start from a database that only resembles the masks. Then it opens an incremental global route (``global_route -start_incremental``), disconnects and reconnects instance pins of cells that are already placed (the spares, the revision field's ties and the logic being mended), destroys the wiring of every touched net and closes the incremental route (``-end_incremental``). The detailed router also moves neighbouring wires and the clock trunks, whatever their status, so the changed nets are routed in a scratch session from the DEF in which every other net is held as a special net, and their wiring is then spliced back into the database. The script creates no instance and runs no placement, repair or filler step. An antenna that the new wiring breaks is mended by taking the wire up to a higher metal near the gate, or by connecting the island's diode.
+The change is a script on the released database 6_final.odb, rebuilt by make from the release's commit (eco/metal.tcl). The script first checks the database's final DEF against the digest recorded at the release and its placement (every instance's master, place and orientation, fill included) against the placement digest in views/, and stops on any difference, so that it cannot start from a database that only resembles the masks. Then it opens an incremental global route (``global_route -start_incremental``), disconnects and reconnects instance pins of cells that are already placed (the spares, the revision field's ties and the logic being mended), destroys the wiring of every touched net and closes the incremental route (``-end_incremental``). The detailed router then routes those nets in the routed database. It also moves some neighbouring wires to clear its own spacing violations, so the changed revision's sign-off bounds the count of rerouted nets with a goal. The script creates no instance and runs no placement, repair or filler step. An antenna that the new wiring breaks is mended with the island's diode, or with the gate area of one input of an unused XOR or buffer in the same island, and the net is routed again.
 
-Sign-off proves the result with a configuration of its own for each revision, with ``[frozen]`` starting from the released database and keeping ``base_layers`` (the same cells in the same places, fill included), ``ports``, ``pins``, ``pin_order`` and ``outline``, and with ``layers = ["TopVia1", "TopMetal1"]``. Nothing in the frozen check holds the grid's shapes on Metal1 and Metal5, so the script's own last step compares the special nets' shapes with the start. ``logic`` and ``netlist`` cannot be kept by a functional change, and none of the kept items needs an except list, although every spare can be named by ``spare_*``. For ``equiv`` the same edit is applied as a patch in eco/ to a copy of the released synthesized netlist, which then stands as files.synth, because a fresh synthesis of the changed RTL would remap the whole netlist (see Count and sites below) and leave undecided points. ``rtl`` proves the layout against the changed RTL.
+Sign-off proves the result with a configuration of its own for each revision, with ``[frozen]`` starting from the released database and keeping ``base_layers`` (the same cells in the same places, fill included), ``ports``, ``pins``, ``pin_order`` and ``outline``, and with ``layers = ["TopVia1", "TopMetal1"]``. Nothing in the frozen check holds the grid's shapes on Metal1 and Metal5, so the script's own last step compares the special nets' shapes with the start, and a layer-by-layer comparison of the two GDS files (flow/compare_layers.py) lists the mask layers that changed and fails on any other. ``logic`` and ``netlist`` cannot be kept by a functional change, and none of the kept items needs an except list, although every spare can be named by ``spare_*``. For ``equiv`` the same edit is applied as a patch in eco/ to a copy of the released synthesized netlist, which then stands as files.synth, because a fresh synthesis of the changed RTL would remap the whole netlist (see Count and sites below) and leave undecided points. ``rtl`` proves the layout against the changed RTL.
 
 Spare mix
 ~~~~~~~~~
@@ -435,7 +435,113 @@ A change that uses a spare flop connects its clock pin to a leaf net of the righ
 Revision field
 ~~~~~~~~~~~~~~
 
-Bits 7:0 of the ID register come from ``revision_field`` (rtl/revision_field.sv), which gives each bit its own ``sg13g2_tiehi`` and ``sg13g2_tielo`` and wires the bit to the one that its ``REVISION`` parameter selects. Any of the 256 values can then be set by moving bits' wires from one cell of their pair to the other. The specification keeps revision 0x01 for this release, since the function does not change, and a metal-only release takes the next value. Synthesis keeps both cells of every bit (``keep``), the floorplan stage makes all sixteen dont_touch before tie repair, which would otherwise give each load a tie of its own and drop the unused cells, and after global placement they are fixed in one row at the centre of the cells that read them, each bit's pair side by side. The floorplan check fails if any of the sixteen is missing, loose, apart from its partner or wired against revision 0x01.
+Bits 7:0 of the ID register come from ``revision_field`` (rtl/revision_field.sv), which gives each bit its own ``sg13g2_tiehi`` and ``sg13g2_tielo`` and wires the bit to the one that its ``REVISION`` parameter selects. Any of the 256 values can then be set by moving bits' wires from one cell of their pair to the other. Release 1.1 kept revision 0x01, since its function did not change, and each metal-only release takes the next value (0x02 for release 1.2). The floorplan check takes the expected revision as a parameter. Synthesis keeps both cells of every bit (``keep``), the floorplan stage makes all sixteen dont_touch before tie repair, which would otherwise give each load a tie of its own and drop the unused cells, and after global placement they are fixed in one row at the centre of the cells that read them, each bit's pair side by side. The floorplan check fails if any of the sixteen is missing, loose, apart from its partner or wired against the expected revision.
+
+Release 1.2 in metal
+--------------------
+
+From release 1.2, FRAMING and ORPHANS saturate at 0xFFFF until they are cleared, and the ID register reads revision 0x02 (interface.rst, Registers). The base layers of release 1.1 are fixed for both revisions, so the change is made in the metal layers alone, with the spare islands. It is the first use of the section above.
+
+Logic
+~~~~~
+
+The counter adders stay as they are. What changes is the amount that a saturating counter adds at a bus edge, which is the pending tally, 0 to 2 events. From 0xFFFE up, after the clear, the amount is cut to one event if bit 0 is low and to none if it is high. Two events at 0xFFFE then give 0xFFFF, an event at 0xFFFF is lost, and a clear with events at the same edge still counts them from zero, because the cut looks at the counter after the clear. The cut is exact for up to two events a bus edge, which is all that arrives while ``clk_axi_en`` is high in every second ``clk`` cycle. The RTL (rtl/axi_regs.sv as eco/release_1.2.patch changes it) states the same cut rather than a clamp of the sum, so the RTL and the layout agree in every state, three events included. With three events at 0xFFFD both wrap to 0x0000. The specification excludes that case, and an assertion in the RTL flags any bus edge that brings three events, which would need ``clk_axi_en`` low for two ``clk`` cycles in a row.
+
+Each saturating counter takes 14 spare cells from two islands. The far island ANDs bits 9 to 1 of the counter. The near island ANDs bits 15 to 10 with that result and with the inverted clear, which gives the near-full flag, and then forms the amount. The near island takes the clear, the tally and the adder pins, because the clear arrives late. It comes from an AXI write with a 7.5 ns input budget in the 16.67 ns ``clk_axi`` period, and the amount must then ripple through the 16-bit adder. The far island only sees counter registers, which launch early in the period. The tally is a two-bit binary count on ``clk``, read at the adder's side of its hold delay cells, so the path from the tally to the counters keeps release 1.1's hold delay and gains the islands' wires.
+
+.. list-table:: Cells of one saturating counter (c is the counter, p the pending tally, clear the existing clear of this counter)
+   :header-rows: 1
+
+   * - Island
+     - Cell
+     - Pins
+     - Output
+   * - far
+     - ``sg13g2_nand4_1``
+     - A c[7], B c[6], C c[5], D c[4]
+     - low_nand4
+   * - far
+     - 2 x ``sg13g2_nand2_1``
+     - A c[3], B c[2]; A c[9], B c[8]
+     - low_nand2, middle_nand2
+   * - far
+     - ``sg13g2_inv_1``
+     - A c[1]
+     - bit1_n
+   * - far
+     - ``sg13g2_nor4_1``
+     - A low_nand4, B low_nand2, C middle_nand2, D bit1_n
+     - low_all = &c[9:1]
+   * - far
+     - ``sg13g2_inv_1``
+     - A low_all
+     - low_all_n
+   * - near
+     - ``sg13g2_nand4_1``, ``sg13g2_nand2_1``
+     - A c[15], B c[14], C c[13], D c[12]; A c[11], B c[10]
+     - high_nand4, high_nand2
+   * - near
+     - ``sg13g2_nor4_1``
+     - A clear, B high_nand4, C high_nand2, D low_all_n
+     - near_full = &c[15:1] & ~clear
+   * - near
+     - 2 x ``sg13g2_inv_1``
+     - A p[0]; A p[1]
+     - pending0_n, pending1_n
+   * - near
+     - ``sg13g2_a21oi_1``
+     - A1 pending0_n, A2 pending1_n, B1 c[0]
+     - room = (p != 0) & ~c[0]
+   * - near
+     - ``sg13g2_mux2_1``
+     - A0 p[0], A1 room, S near_full
+     - counted0, to the adder's two pins that read p[0]
+   * - near
+     - ``sg13g2_nor2_1``
+     - A pending1_n, B near_full
+     - counted1 = p[1] & ~near_full, to the adder's pin that reads p[1]
+
+The edit is written once, in release 1.1's names, in eco/edit.json: the counter registers, the adder pins that read the tally (found in release 1.1's synthesized netlist, and in both final databases behind the tally's hold delay cells), the existing inverter of each clear, and the gate list above. eco/metal.tcl applies it to each revision's database and eco/patch_netlist.py to a copy of release 1.1's synthesized netlist, which stands as files.synth for ``equiv``. The script checks that each tally pin's net comes from its tally register through buffers and delay cells alone, and stops on any name that it cannot find. eco/edit.json's gate list was evaluated against the specification's rule for every counter value, clear and tally of 0 to 3, with no mismatch, and sign-off's ``rtl`` check proves the layout against the changed RTL. The revision field's bits 0 and 1 keep their loads, and each load net takes the other tie cell of its pair as driver. No spare flop is used.
+
+Islands and reach
+~~~~~~~~~~~~~~~~~
+
+The near islands are chosen first, nearest to the registers and pins that they read, and then the far islands. Distances are Manhattan, from the island's centre to the driving cells of its inputs, in the run 030 trial on release 1.1's databases (runs/030-metal-trial.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - FRAMING near, far
+     - ORPHANS near, far
+     - Distance to the near islands' inputs (um)
+     - Distance to the far islands' inputs (um)
+   * - base
+     - ``spare_11``, ``spare_12``
+     - ``spare_13``, ``spare_14``
+     - 65 to 225 and 228 to 318
+     - 334 to 497 and 432 to 504
+   * - shrunk
+     - ``spare_12``, ``spare_10``
+     - ``spare_13``, ``spare_07``
+     - 135 to 274 and 238 to 377
+     - 376 to 552 and 525 to 678
+
+The register file lies next to one island in the base (``spare_11``) and to none in the shrunk revision (doc/spares_*.rst), so three of the four islands in each revision are 230 to 680 um from what they read, against the 300 um that the island pitch was meant to give. Each rewired net's routed length and its slow-corner delay are listed in doc/metal_nets_wagtail.rst and doc/metal_nets_wagtail_shrink.rst (generated by eco/net_table.tcl). The longest are the ORPHANS counter bits to ``spare_07`` in the shrunk revision, up to about 700 um. They are timed inside ``clk_axi``, where they have several nanoseconds to spare. The clear is the one input with little time, and in a first trial, which took the clear to the far island, the AXI write to ``counter[15]`` missed setup by 0.380 ns in the base and 0.415 ns in the shrunk revision (runs/030). With the clear at the near island the same path has +0.381 ns in the base and +0.612 ns in the shrunk revision, and the worst path from the tally to a counter +1.215 ns in the base (run 030, slow corner). The two revisions' worst paths elsewhere are release 1.1's: +0.172 ns in the base and +0.013 ns in the shrunk revision, whose ``bf_valid`` to ``bf_ready`` path lost 0.7 ps to the moved neighbours.
+
+At the next release that rebuilds the base layers, the siting rule should give the register file islands of its own: at least two within 150 um of the counters, so that a fix of this size reaches both of them with short wires.
+
+Routing, antennas and reroutes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script rewires 82 nets in each revision: 32 counter bits, the two clears, the four tally nets, 28 new nets, the two revision nets (each with the tie net of its other cell) and 12 spare tie nets that lose loads. It destroys their wiring and routes them in the routed database. Long new wires that end at a small spare gate can break the antenna ratio, so after detailed routing the script mends each reported net with the island's diode, or with the gate area of one input of an unused XOR or buffer of that island, and routes it again. One input keeps each net within the fanout limit of 8. The global router's jumper repair was tried first, and it left the detailed router with 4,878 violations and a pin without access (DRT-1231) in the base (runs/030).
+
+The detailed router also moves some neighbouring wires to clear its own spacing violations. In the trial two moved neighbours came to run beside a long net in each revision and added 40 to 48 fF of coupling, which put the reset fan-out buffer ``fanout21584`` of the base at 308.5 fF and ``_150280_`` of the shrunk revision at 314.2 fF against 300 fF. So a second round (eco/metal_drive.tcl) extracts the first round's layout as sign-off does, reads its SPEF before the SDC, and routes every net over a capacitance or slew limit again with the clock tree's double spacing (``CTS_NDR_0``). In run 030, sign-off's ``frozen`` check counted 94 rerouted nets in the base and 95 in the shrunk revision after both rounds: the 82 rewired nets and a dozen neighbours. The change may reroute at most 100 nets in each revision, and each changed revision's configuration holds it to that with a goal, beside goals of no cell added, removed, resized or moved.
+
+Build from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, constraints, design.json and every flow script that a stage reads are release 1.1's, as at commit 38cd4e0, so make rebuilds release 1.1's databases in build/wagtail and build/wagtail_shrink from a clean checkout, as run 028 did. The changed RTL, model and testbench are eco/release_1.2.patch, which ``make eco-sources`` applies to copies in build/eco_sources, and eco/design.json names those copies. ``make signoff`` builds release 1.1's layouts, runs the metal stage on each (``METAL=1`` with ``BUILD_DIR=build/REVISION_eco``), and signs off the changed revisions with signoff/wagtail_eco.toml and signoff/wagtail_shrink_eco.toml. The metal stage refuses to start unless release 1.1's final DEF matches the digest of run 028 (eco/release_1.1.sha256) and its placement matches the committed placement digest, so a flow that no longer rebuilds release 1.1 exactly stops there.
 
 RTL freeze
 ----------
@@ -443,6 +549,8 @@ RTL freeze
 The RTL was frozen at commit 41f39a2, with ``LAG_COUNT`` 7, and release 1.0 was built from it. On the frozen outline the base met setup and hold at every corner in both modes under sign-off (runs 019 and 023: setup +0.132 ns at the slow corner, hold +0.057 ns at the fast one), and so did the shrunk revision (run 023: setup +0.061 ns, hold +0.051 ns). The worst paths of the trial route, the issue bank's select in ``combiner_out`` and the correlator's operand fan-out, were repaired in the layout, and what remained at sign-off was wiring, not logic depth.
 
 Release 1.1 makes one RTL change, for its metal-only changes: the revision field (rtl/revision_field.sv, commit ccfe382). The function does not change, and the ID register still reads revision 0x01. The change remaps the netlist (45,763 logic cells against 45,178, Count and sites above), so every figure of release 1.0 above is measured again on release 1.1's runs, and the shrunk revision's equivalence is proved against the new synthesized netlist. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with that reason. Coverage is part of CI from the freeze on.
+
+Release 1.2 changes the register file for the saturating counters and revision 0x02, as its release asks (Release 1.2 in metal above). rtl/ keeps release 1.1's RTL, so that make builds release 1.1's databases again, and the change is eco/release_1.2.patch, which make applies to copies in build/eco_sources together with the model's and the testbench's changes. CI runs the function checks on those copies.
 
 Verification
 ------------
