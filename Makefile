@@ -314,6 +314,13 @@ check-frozen-sources-fails:
 	@grep -q 'flow/lib/route.tcl: FAILED' build/broken/frozen_sources.log || { echo "the frozen-source check failed, but not on route.tcl"; cat build/broken/frozen_sources.log; exit 1; }
 	@echo "the frozen-source check fails on a changed route.tcl, as it must"
 
+# The hand-off figures of the current release, from the release run's record
+FIGURES_SOURCE ?=
+.PHONY: figures-table
+figures-table:
+	@[ -n "$(FIGURES_SOURCE)" ] || { echo "figures-table: set FIGURES_SOURCE to the release run and commit"; exit 1; }
+	@python3 flow/figures_table.py --record runs/signoff.csv --names wagtail_eco:Base wagtail_shrink_eco:Shrunk --source "$(FIGURES_SOURCE)" --out doc/figures.rst
+
 # Release 1.2's RTL, model and testbench: copies with eco/release_1.2.patch applied
 ECO_SOURCES := build/eco_sources
 eco-sources:

@@ -375,7 +375,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R6-4
      - medium
      - The register file, where a late fix is likeliest, is near one island in the base and none in the shrunk revision.
-     - Release 1.2 measured the cost: three of each revision's four islands are 230 to 680 um from what they read, the clear had to move to the near island to meet setup, and long nets needed antenna mends. The plan asks the next base-layer release for two islands within 150 um of the counters.
+     - Release 1.2 measured the cost: three of each revision's four islands are 230 to 700 um from what they read, the clear had to move to the near island to meet setup, and long nets needed antenna mends. The plan asks the next base-layer release for two islands within 150 um of the counters.
      - plan.rst, Release 1.2 in metal; doc/metal_nets_*.rst; runs/030
    * - R6-5
      - medium, open
@@ -409,7 +409,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - sign-off ``slack`` (runs/030)
    * - R7-6
      - medium
-     - The reach from the counters to the islands is up to 680 um, the far-to-near wire was not listed, and the counter outputs gain load against the fanout limit of 8.
+     - The reach from the counters to the islands is up to 700 um, the far-to-near wire was not listed, and the counter outputs gain load against the fanout limit of 8.
      - Every rewired net, the far-to-near wire included, is listed with length, sinks and slow-corner delay. A fanout of 9 in the first trials moved the clear off its inverter and the mends to one input each.
      - doc/metal_nets_*.rst; sign-off ``electrical``
    * - R7-7

@@ -163,7 +163,7 @@ Mask layers
 
 The change alters nine mask layers in each revision, Metal1 to Metal5 and Via1 to Via4, and no other. Every layer below Metal1, TopVia1, TopMetal1 and the rest are identical to release 1.1's in both revisions (run 030's trial on the shrunk revision: ``PASS compare_layers: changed Metal1.drawing, Metal2.drawing, Via1.drawing, Via2.drawing, Metal3.drawing, Via3.drawing, Metal4.drawing, Via4.drawing, Metal5.drawing``).
 
-The comparison is ``make check-masks`` (flow/compare_layers.py), which XORs release 1.1's GDS with release 1.2's layer by layer and fails if a layer outside Metal1 to Metal5 and Via1 to Via4 differs. ``make check-masks-fails`` moves one shape on Activ in a copy of release 1.1's GDS, and the comparison must fail on it.
+The comparison is ``make check-masks`` (flow/compare_layers.py), which XORs release 1.1's GDS with release 1.2's layer by layer and fails if a layer outside Metal1 to Metal5 and Via1 to Via4 differs. It compares geometry, so a change to a text label alone would not show. ``make check-masks-fails`` moves one shape on Activ in a copy of release 1.1's GDS, and the comparison must fail on it.
 
 Cells and nets
 ~~~~~~~~~~~~~~

@@ -391,3 +391,25 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 0
      - base 928,742; shrunk 926,402
      - base 48.3%; shrunk 55.3%
+   * - `029 <029-port-reference.rst>`_ flow and sign-off timing of the shrunk revision's bf_ready port path, on run 028's build
+     - 2026-12-26
+     - 61d2289
+     - reports read, nothing built
+     - shrunk +0.0138 at sign-off, -0.1277 in the flow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `030 <030-metal-trial.rst>`_ release 1.2's metal change on copies of run 028's databases, four versions
+     - 2026-12-26
+     - 66e1257 (version 4)
+     - metal change, sign-off without drc, gatesim and mutants on version 4
+     - base +0.172 (clk_axi +0.381), shrunk +0.013 (clk_axi +0.612)
+     - 0
+     - base +0.050; shrunk +0.046
+     - 0
+     - 0 (sign-off routing)
+     - unchanged, no cell added or moved
+     - base 48.3%; shrunk 55.3%
