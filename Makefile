@@ -90,6 +90,19 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_metal.stamp $(BUILD_DIR)/1_synth.v
 	$(call run,6_final_extract,$(call ECO_SPEF,final) $(BUILD_DIR)/final_typ.spef,env IN_DB=$@.new EXTRACT_STAGE=final $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
 	@mv $@.new $@
 	@cp $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/6_final.spef
+
+# The checks of the changed revision read release 1.1's scan chains and, in
+# the shrunk revision, the base's pins, which the change leaves as they are.
+METAL_COPIES := $(BUILD_DIR)/reports/scan_chains.txt $(if $(filter wagtail_shrink,$(DESIGN)),$(BUILD_DIR)/base_pins.txt)
+$(BUILD_DIR)/reports/scan_chains.txt: $(RELEASE_DIR)/reports/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD_DIR)/base_pins.txt: $(RELEASE_DIR)/base_pins.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+check-scan-final check-final check-utilization-fails check-final-fails: $(METAL_COPIES)
 else
 ifeq ($(DESIGN),wagtail_shrink)
 # The shrunk revision starts from the base's synthesized netlist and takes
@@ -181,6 +194,9 @@ shrink:
 # A limit of 0.1 ns, a stale SPEF and a missing SPEF must each fail, with a
 # report of their own beside it.
 INSERTION_REPORTS := $(BUILD_DIR)/reports/check_insertion
+# The stale case's SPEF names another database of the build: the routed one,
+# or the first metal round's in a changed revision.
+STALE_DB := $(if $(filter 1,$(METAL)),$(BUILD_DIR)/6_metal_1.odb,$(BUILD_DIR)/5_route.odb)
 check-insertion: $(BUILD_DIR)/6_final.odb
 	$(OPENROAD) -no_init -exit flow/check_insertion.tcl
 
@@ -194,7 +210,7 @@ check-insertion-fails: $(BUILD_DIR)/6_final.odb
 	@grep -q '^FAIL insertion' $(INSERTION_REPORTS)_broken_limit.txt || { echo "check_insertion failed, but not on insertion"; tail -n 5 $(LOG_DIR)/insertion_broken.log; exit 1; }
 	@echo "check_insertion fails on a 0.1 ns limit, as it must"
 	@for corner in slow typ fast; do ln -sf $(abspath $(BUILD_DIR))/final_$$corner.spef $(BUILD_DIR)/broken/stale_$$corner.spef; done
-	@sha256sum $(BUILD_DIR)/5_route.odb | cut -d ' ' -f 1 > $(BUILD_DIR)/broken/stale_spef.source
+	@sha256sum $(STALE_DB) | cut -d ' ' -f 1 > $(BUILD_DIR)/broken/stale_spef.source
 	@for case in stale:'written from another database' missing:'no SPEF'; do \
 	  name=$${case%%:*}; report=$(INSERTION_REPORTS)_broken_$$name.txt; rm -f $$report; \
 	  if INSERTION_SPEF=$(BUILD_DIR)/broken/$$name INSERTION_REPORT=$$report $(OPENROAD) -no_init -exit flow/check_insertion.tcl > $(LOG_DIR)/insertion_$$name.log 2>&1; then \
