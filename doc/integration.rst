@@ -6,7 +6,7 @@ Wagtail-PIC is a flat hard block for IHP SG13G2, top cell ``wagtail``, running a
 Views
 -----
 
-``make views`` writes each revision's views into build/REVISION/views/, from the final database and the parasitics extracted from it. ``make check-views`` reads each one back with the tool that integration would use and fails when a read fails. Each revision's LEF, its three Liberty models and its placement digest from release 1.1's release run (run 028 at commit 38cd4e0; the base's files are run 026's, which run 028 built again byte for byte) are committed in views/REVISION/ (``make views-commit``), and sign-off's ``rebuilt`` check holds them to the views of the build that it judges.
+``make views`` writes each revision's views into build/REVISION/views/, from the final database and the parasitics extracted from it. ``make check-views`` reads each one back with the tool that integration would use and fails when a read fails. Each revision's LEF, its three Liberty models and its placement digest are committed in views/REVISION/ (``make views-commit``), and sign-off's ``rebuilt`` check holds them to the views of the build that it judges. They are release 1.2's: the Liberty models from run 030, which release 1.2's release run (run 031) built again, and the LEF and placement digest, which the metal change left byte for byte as release 1.1's. In a changed revision's build the views are in build/REVISION_eco/views/.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal (1.08 V at the slow corner). Their pins are the vertical TopMetal1 straps over the core, 2.2 um wide at a 75.6 um pitch (the first 13.6 um from the core's west edge), and the TopMetal1 ring 4.5 um outside the core, 5 um wide. TopMetal2 belongs to the chip and is not used inside the block. The chip's horizontal TopMetal2 grid must cross the straps and land TopVia2 on each one it crosses, so that the straps are fed along their length and not only at the ring. With only the ring fed, the north and south sides of the ring would carry the whole current, about 4% of drop.
 
-Sign-off's static analysis, with the straps fed where TopMetal2 crosses them, gives 0.104% (1.24 mV) of drop inside the base revision at 69.2 mW of workload power, and 0.106% (1.28 mV) inside the shrunk revision at 69.2 mW (typical corner, run 023). The chip adds this to its own grid's drop against its budget.
+Sign-off's static analysis, with the straps fed where TopMetal2 crosses them, gives 0.114% (1.36 mV) of drop inside the base revision at 69.1 mW of workload power, and 0.093% (1.12 mV) inside the shrunk revision at 69.0 mW (typical corner, run 031). The chip adds this to its own grid's drop against its budget.
 
 Clocks
 ------
@@ -67,7 +67,7 @@ Clocks
      - 40 ns (25 MHz)
      - Scan shift and capture.
 
-The chip balances its clock network at 3.0 ns, and no clock pin of the block may arrive later. The table gives the insertion delay from the ``clk`` pin as ``make check-insertion`` measures it on the final database and the SPEF extracted from it at each corner. ``make insertion-table`` writes the table into insertion.rst from both revisions' reports, and names there the database each report was measured on. The table now holds run 028's figures, release 1.1's release run.
+The chip balances its clock network at 3.0 ns, and no clock pin of the block may arrive later. The table gives the insertion delay from the ``clk`` pin as ``make check-insertion`` measures it on the final database and the SPEF extracted from it at each corner. ``make insertion-table`` writes the table into insertion.rst from both revisions' reports, and names there the database each report was measured on. The table now holds run 031's figures, release 1.2's release run, measured on the changed layouts.
 
 .. include:: insertion.rst
 
@@ -161,7 +161,7 @@ Release 1.2 makes FRAMING and ORPHANS saturate at 0xFFFF and sets the ID's revis
 Mask layers
 ~~~~~~~~~~~
 
-The change alters nine mask layers in each revision, Metal1 to Metal5 and Via1 to Via4, and no other. Every layer below Metal1, TopVia1, TopMetal1 and the rest are identical to release 1.1's in both revisions (run 030's trial on the shrunk revision: ``PASS compare_layers: changed Metal1.drawing, Metal2.drawing, Via1.drawing, Via2.drawing, Metal3.drawing, Via3.drawing, Metal4.drawing, Via4.drawing, Metal5.drawing``).
+The change alters nine mask layers in each revision, Metal1 to Metal5 and Via1 to Via4, and no other. Every layer below Metal1, TopVia1, TopMetal1 and the rest are identical to release 1.1's in both revisions. Run 031 printed, for each revision, ``PASS compare_layers: changed Metal1.drawing (8/0), Metal2.drawing (10/0), Via1.drawing (19/0), Via2.drawing (29/0), Metal3.drawing (30/0), Via3.drawing (49/0), Metal4.drawing (50/0), Via4.drawing (66/0), Metal5.drawing (67/0)``.
 
 The comparison is ``make check-masks`` (flow/compare_layers.py), which XORs release 1.1's GDS with release 1.2's layer by layer and fails if a layer outside Metal1 to Metal5 and Via1 to Via4 differs. It compares geometry, so a change to a text label alone would not show. ``make check-masks-fails`` moves one shape on Activ in a copy of release 1.1's GDS, and the comparison must fail on it.
 
@@ -187,29 +187,11 @@ The committed LEF, Liberty models and placement digest in views/REVISION/ are re
 Figures
 -------
 
-.. list-table::
-   :header-rows: 1
+The figures of the current release come from its release run's record, runs/signoff.csv, which ``make figures-table`` turns into the table below and names the run and commit. Utilization, IR drop and insertion delay are in the README's table of the same run and in Clocks above.
 
-   * - Figure
-     - Base ``wagtail`` (run 023, signed off)
-     - Shrunk ``wagtail_shrink`` (run 023, signed off)
-   * - Die
-     - 2,105.76 x 1,406.16 um
-     - 2,105.76 x 1,285.20 um
-   * - Setup at the slow corner
-     - +0.132 ns
-     - +0.061 ns
-   * - Hold at the fast corner
-     - +0.057 ns
-     - +0.063 ns
-   * - Utilization (standard cells over core less macros)
-     - 47.8%
-     - 54.9%
-   * - Workload power, static IR drop
-     - 69.2 mW, 0.104%
-     - 69.2 mW, 0.106%
+.. include:: figures.rst
 
-``make views`` builds the views of both revisions, and ``make check-views`` reads each back (run 023).
+``make views`` builds the views of both revisions, and ``make check-views`` reads each back (run 031).
 
 Pins
 ----
