@@ -408,8 +408,19 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - metal change, sign-off without drc, gatesim and mutants on version 4
      - base +0.172 (clk_axi +0.381), shrunk +0.013 (clk_axi +0.612)
      - 0
-     - base +0.050; shrunk +0.046
+     - base +0.050; shrunk +0.0455
      - 0
      - 0 (sign-off routing)
      - unchanged, no cell added or moved
+     - base 48.3%; shrunk 55.3%
+   * - `031 <031-release-1.2.rst>`_ release run of release 1.2, clean clone
+     - 2026-12-26
+     - 3627b4b
+     - both: release 1.1 rebuilt (DEF equal to run 028's), metal change, own checks, views, ``signoff --record`` and ``--release``; SIGNOFF PASS for both; three own steps failed on a Makefile omission, passed on the same build at 2a10c37
+     - base +0.172; shrunk +0.013
+     - base 0.000; shrunk 0.000
+     - base +0.050; shrunk +0.0455
+     - 0
+     - 0
+     - base 928,742; shrunk 926,402 (unchanged cells)
      - base 48.3%; shrunk 55.3%
