@@ -82,3 +82,5 @@ The metal builds lacked release 1.1's scan chain report and the base's pins, whi
 One mishap is recorded here. While run 031 was signing off, a first attempt to run those steps from a second clone that shared the build folder saw that clone's newer file dates and started the base's metal stage again. It was stopped within a minute. It had rewritten build/wagtail_eco/1_synth.v, with the same content as run 031's (compared byte for byte, and its date set back), overwritten the base's first-round log (logs/6_metal_1.log) and removed build/wagtail_eco/6_metal_1.odb. The final database, its GDS, SPEF, reports and views are run 031's own, from 19:42 and later. Because the first round's database was gone, the base's rerun of ``check-final-fails`` took release 1.1's database as the stale case's other database (``STALE_DB=build/wagtail/6_final.odb``).
 
 Every figure agrees with run 030's trial: setup, hold, power, IR, the rerouted nets, the net tables and the views. The release run built the committed views again, and their ``[[rebuilt]]`` rows passed. The net tables (doc/metal_nets_*.rst), the insertion table and the layout pictures (runs/031-layout.png, runs/031-layout-shrink.png) were generated from this run's build.
+
+Two checks of the edit itself were run once by hand on a copy of eco/edit.json with the FRAMING clear's pin renamed to ``_999999_/A``: eco/patch_netlist.py stopped with ``PATCH FAIL: no instance _999999_``, and eco/metal.tcl, started on run 031's release 1.1 base database, passed its start checks and stopped with ``FLOW FAIL: no instance _999999_`` before any edit. Neither is part of ``make``.
