@@ -446,7 +446,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - The plan did not list release 1.2's views.
      - The committed views are release 1.2's, held by ``[[rebuilt]]`` rows in each changed revision's configuration.
-     - views/, signoff/*_eco.toml
+     - views/, ``signoff/*_eco.toml``
    * - R7-14
      - low
      - The count of rewired nets did not add up.

@@ -1,5 +1,5 @@
 Run 029: why the flow reads the shrunk revision's bf_ready path 142 ps worse than sign-off
-=========================================================================================
+==========================================================================================
 
 Run 028 signed off the shrunk revision with +0.014 ns of setup on its worst path, from ``bf_valid`` to the ``bf_ready`` register, while the flow's own timing of the same database read -0.128 ns (runs/027). The ECO rounds steer by the flow's figure, so they tried to mend a path that sign-off passed and could not tell how thin it really was. This run read both reports of that path on run 028's build of the shrunk revision and rebuilt the flow's report in a session of its own. Nothing was built or changed.
 
