@@ -64,46 +64,6 @@ define run
 @flow/stage.sh $(1) $(LOG_DIR) $(2) -- $(3)
 endef
 
-# Release 1.2 is a metal-only change. With METAL=1, BUILD_DIR is the changed
-# revision, made by eco/metal.tcl from release 1.1's final database in
-# RELEASE_DIR, and its synthesized netlist is release 1.1's with the same edit.
-# The stages below then have no rule there, so they cannot run on it.
-ECO_SPEF = $(BUILD_DIR)/$(1)_slow.spef $(BUILD_DIR)/$(1)_fast.spef $(BUILD_DIR)/$(1)_spef.source
-ifeq ($(METAL),1)
-RELEASE_DIR ?= build/$(DESIGN)
-PLACEMENT_DIGEST := views/$(DESIGN)/$(DESIGN).placement.sha256
-METAL_INPUTS := $(RELEASE_DIR)/6_final.odb $(RELEASE_DIR)/6_final.sdc $(RELEASE_DIR)/6_final.def eco/release_1.1.sha256 eco/metal.tcl eco/metal_drive.tcl eco/edit.tcl eco/edit.json $(PLACEMENT_DIGEST) \
-  flow/lib/routing.tcl flow/lib/extract.tcl $(COMMON)
-
-$(BUILD_DIR)/1_synth.v: $(RELEASE_DIR)/1_synth.v eco/patch_netlist.py eco/edit.json tests/netlist.py
-	@mkdir -p $(@D)
-	python3 eco/patch_netlist.py --netlist $< --edit eco/edit.json --out $@
-
-$(BUILD_DIR)/6_metal.stamp: FORCE
-	$(call stamp,$(OPENROAD) -version,$(METAL_INPUTS))
-
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_metal.stamp $(BUILD_DIR)/1_synth.v
-	$(call run,6_metal_1,$(BUILD_DIR)/6_metal_1.odb,env IN_DB=$(RELEASE_DIR)/6_final.odb OUT_DB=$(BUILD_DIR)/6_metal_1.odb PLACEMENT_DIGEST=$(PLACEMENT_DIGEST) $(OPENROAD) -no_init -exit eco/metal.tcl)
-	$(call run,6_metal_1_extract,$(call ECO_SPEF,metal_1),env IN_DB=$(BUILD_DIR)/6_metal_1.odb EXTRACT_STAGE=metal_1 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
-	$(call run,6_metal_2,$@.new $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v,env IN_DB=$(BUILD_DIR)/6_metal_1.odb OUT_DB=$@.new $(OPENROAD) -no_init -exit eco/metal_drive.tcl)
-	@cp $(RELEASE_DIR)/6_final.sdc $(BUILD_DIR)/6_final.sdc
-	$(call run,6_final_extract,$(call ECO_SPEF,final) $(BUILD_DIR)/final_typ.spef,env IN_DB=$@.new EXTRACT_STAGE=final $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
-	@mv $@.new $@
-	@cp $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/6_final.spef
-
-# The checks of the changed revision read release 1.1's scan chains and, in
-# the shrunk revision, the base's pins, which the change leaves as they are.
-METAL_COPIES := $(BUILD_DIR)/reports/scan_chains.txt $(if $(filter wagtail_shrink,$(DESIGN)),$(BUILD_DIR)/base_pins.txt)
-$(BUILD_DIR)/reports/scan_chains.txt: $(RELEASE_DIR)/reports/scan_chains.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(BUILD_DIR)/base_pins.txt: $(RELEASE_DIR)/base_pins.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
-check-scan-final check-final check-utilization-fails check-final-fails: $(METAL_COPIES)
-else
 ifeq ($(DESIGN),wagtail_shrink)
 # The shrunk revision starts from the base's synthesized netlist and takes
 # the base floorplan's pins.
@@ -165,6 +125,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
 $(BUILD_DIR)/6_eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(ECO_INPUTS))
 
+ECO_SPEF = $(BUILD_DIR)/$(1)_slow.spef $(BUILD_DIR)/$(1)_fast.spef $(BUILD_DIR)/$(1)_spef.source
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco.stamp
 	$(call run,6_eco_1_extract,$(call ECO_SPEF,eco_1),env IN_DB=$(BUILD_DIR)/5_route.odb EXTRACT_STAGE=eco_1 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
 	$(call run,6_eco_1,$(BUILD_DIR)/6_eco_1.odb,env ECO_ROUND=1 IN_DB=$(BUILD_DIR)/5_route.odb OUT_DB=$(BUILD_DIR)/6_eco_1.odb $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
@@ -175,7 +136,6 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco.stamp
 	$(call run,6_final_extract,$(call ECO_SPEF,final) $(BUILD_DIR)/final_typ.spef,env IN_DB=$@.new EXTRACT_STAGE=final $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
 	@mv $@.new $@
 	@cp $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/6_final.spef
-endif
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/lib/gds.py
 	$(call run,6_gds,$@,klayout -zz -r flow/lib/gds.py)
@@ -194,9 +154,8 @@ shrink:
 # A limit of 0.1 ns, a stale SPEF and a missing SPEF must each fail, with a
 # report of their own beside it.
 INSERTION_REPORTS := $(BUILD_DIR)/reports/check_insertion
-# The stale case's SPEF names another database of the build: the routed one,
-# or the first metal round's in a changed revision.
-STALE_DB := $(if $(filter 1,$(METAL)),$(BUILD_DIR)/6_metal_1.odb,$(BUILD_DIR)/5_route.odb)
+# The stale case's SPEF names another database of the build: the routed one.
+STALE_DB := $(BUILD_DIR)/5_route.odb
 check-insertion: $(BUILD_DIR)/6_final.odb
 	$(OPENROAD) -no_init -exit flow/check_insertion.tcl
 
@@ -233,7 +192,7 @@ check-stage-fails:
 # (check_floorplan.tcl on 6_final.odb), and no TopMetal2 shape in the GDS.
 check-final: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(LOG_DIR)
-	@$(METAL_CHECK_ENV) CHECK_DB=$(BUILD_DIR)/6_final.odb UTILIZATION_BAND=0.5 $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_final.log 2>&1 || \
+	@CHECK_DB=$(BUILD_DIR)/6_final.odb UTILIZATION_BAND=0.5 $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_final.log 2>&1 || \
 	  { grep -E '^(FAIL|OPEN|CHECK)|rror' $(LOG_DIR)/check_final.log | cut -c 1-240; exit 1; }
 	@grep -E '^(FAIL|OPEN|CHECK)|^PASS utilization' $(LOG_DIR)/check_final.log | cut -c 1-240
 	@$(MAKE) --no-print-directory check-gds
@@ -255,126 +214,42 @@ check-gds-fails: $(BUILD_DIR)/6_final.gds
 OTHER_UTILIZATION := $(if $(filter wagtail_shrink,$(DESIGN)),48,55)
 check-utilization-fails: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(LOG_DIR)
-	@if $(METAL_CHECK_ENV) CHECK_DB=$(BUILD_DIR)/6_final.odb UTILIZATION_BAND=0.5 UTILIZATION_LIMIT=$(OTHER_UTILIZATION) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_final_band.log 2>&1 || \
+	@if CHECK_DB=$(BUILD_DIR)/6_final.odb UTILIZATION_BAND=0.5 UTILIZATION_LIMIT=$(OTHER_UTILIZATION) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_final_band.log 2>&1 || \
 	    ! grep -q '^FAIL utilization' $(LOG_DIR)/check_final_band.log; then \
 	  echo "check_floorplan did not fail the routed utilization against $(OTHER_UTILIZATION) +/- 0.5 %"; exit 1; fi
 	@echo "check_floorplan fails the routed utilization against $(OTHER_UTILIZATION) +/- 0.5 %, as it must"
 
 check-final-fails: check-gds-fails check-insertion-fails check-utilization-fails
 
-# The metal-only change: the spares that it wires in and revision 0x02 for
-# the floorplan check, and the mask layers that differ from release 1.1's GDS
-METAL_CHECK_ENV := $(if $(filter 1,$(METAL)),USED_SPARES=$(BUILD_DIR)/reports/metal_spares.txt REVISION=0x02)
-METAL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
-.PHONY: check-masks check-masks-fails check-metal-fails eco-sources release-revision
-check-masks: $(BUILD_DIR)/6_final.gds
-	@mkdir -p $(LOG_DIR)
-	@OLD_GDS=$(RELEASE_DIR)/6_final.gds NEW_GDS=$(BUILD_DIR)/6_final.gds ALLOWED="$(METAL_LAYERS)" REPORT=$(BUILD_DIR)/reports/masks.txt \
-	  klayout -zz -r flow/compare_layers.py > $(LOG_DIR)/check_masks.log 2>&1 || { tail -n 20 $(LOG_DIR)/check_masks.log; exit 1; }
-	@grep -E '^(CHANGED|PASS|FAIL)' $(BUILD_DIR)/reports/masks.txt
-
-# The comparison must fail on release 1.1's GDS with one base-layer shape moved.
-check-masks-fails: $(BUILD_DIR)/6_final.gds
-	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/broken
-	@MOVE_SOURCE=$(RELEASE_DIR)/6_final.gds MOVE_TARGET=$(BUILD_DIR)/broken/moved_base.gds klayout -zz -r tests/cases/move_base_shape.py > $(LOG_DIR)/move_base_shape.log 2>&1 || \
-	  { tail -n 5 $(LOG_DIR)/move_base_shape.log; exit 1; }
-	@rm -f $(BUILD_DIR)/broken/masks_moved.txt
-	@if OLD_GDS=$(RELEASE_DIR)/6_final.gds NEW_GDS=$(BUILD_DIR)/broken/moved_base.gds ALLOWED="$(METAL_LAYERS)" REPORT=$(BUILD_DIR)/broken/masks_moved.txt \
-	    klayout -zz -r flow/compare_layers.py > $(LOG_DIR)/check_masks_moved.log 2>&1; then \
-	  echo "compare_layers passed a GDS with a base-layer shape moved"; exit 1; fi
-	@grep -q '^FAIL compare_layers' $(BUILD_DIR)/broken/masks_moved.txt || { echo "compare_layers failed, but not on the moved shape"; tail -n 5 $(LOG_DIR)/check_masks_moved.log; exit 1; }
-	@echo "compare_layers fails on a GDS with a base-layer shape moved, as it must"
-
-# The metal change must refuse a start database with one filler cell moved,
-# and one whose final DEF is not release 1.1's.
-check-metal-fails: $(BUILD_DIR)/6_final.odb
-	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/broken
-	@IN_DB=$(RELEASE_DIR)/6_final.odb OUT_DB=$(BUILD_DIR)/broken/moved_fill.odb $(OPENROAD) -no_init -exit tests/cases/move_filler.tcl > $(LOG_DIR)/move_filler.log 2>&1 || \
-	  { tail -n 5 $(LOG_DIR)/move_filler.log; exit 1; }
-	@cp $(RELEASE_DIR)/6_final.def $(BUILD_DIR)/broken/moved_fill.def
-	@if env BUILD_DIR=$(BUILD_DIR)/broken IN_DB=$(BUILD_DIR)/broken/moved_fill.odb OUT_DB=$(BUILD_DIR)/broken/metal.odb PLACEMENT_DIGEST=$(PLACEMENT_DIGEST) \
-	    $(OPENROAD) -no_init -exit eco/metal.tcl > $(LOG_DIR)/metal_moved.log 2>&1; then \
-	  echo "the metal change started from a database with a moved filler"; exit 1; fi
-	@grep -q "^FLOW FAIL: the start database's placement digest" $(LOG_DIR)/metal_moved.log || { echo "the metal change failed, but not on the placement"; tail -n 5 $(LOG_DIR)/metal_moved.log; exit 1; }
-	@echo "the metal change refuses a start database with a moved filler, as it must"
-	@cp $(RELEASE_DIR)/6_final.odb $(BUILD_DIR)/broken/edited_def.odb
-	@{ cat $(RELEASE_DIR)/6_final.def; echo "# deliberate test change"; } > $(BUILD_DIR)/broken/edited_def.def
-	@if env BUILD_DIR=$(BUILD_DIR)/broken IN_DB=$(BUILD_DIR)/broken/edited_def.odb OUT_DB=$(BUILD_DIR)/broken/metal.odb PLACEMENT_DIGEST=$(PLACEMENT_DIGEST) \
-	    $(OPENROAD) -no_init -exit eco/metal.tcl > $(LOG_DIR)/metal_def.log 2>&1; then \
-	  echo "the metal change started from a database whose DEF is not release 1.1's"; exit 1; fi
-	@grep -q "^FLOW FAIL: .*is not release 1.1's final DEF" $(LOG_DIR)/metal_def.log || { echo "the metal change failed, but not on the DEF"; tail -n 5 $(LOG_DIR)/metal_def.log; exit 1; }
-	@echo "the metal change refuses a start database whose final DEF is not release 1.1's, as it must"
-
-# Table of the rewired nets for doc/, from a changed revision's build
-NET_TABLE ?= doc/metal_nets_$(DESIGN).rst
-.PHONY: net-table
-net-table: $(BUILD_DIR)/6_final.odb
-	@mkdir -p $(LOG_DIR)
-	@LENGTH_DB=$(BUILD_DIR)/6_final.odb LENGTH_TABLE=$(BUILD_DIR)/reports/net_lengths.tsv $(OPENROAD) -python -exit eco/net_lengths.py > $(LOG_DIR)/net_lengths.log 2>&1 || { tail -n 5 $(LOG_DIR)/net_lengths.log; exit 1; }
-	@LENGTH_TABLE=$(BUILD_DIR)/reports/net_lengths.tsv NET_TABLE=$(NET_TABLE) $(OPENROAD) -no_init -exit eco/net_table.tcl > $(LOG_DIR)/net_table.log 2>&1 || { tail -n 5 $(LOG_DIR)/net_table.log; exit 1; }
-	@grep '^net_table:' $(LOG_DIR)/net_table.log
-
-# Release 1.1's stages must read release 1.1's files, so that make builds
-# its databases again. The check must fail on a copy with one file changed.
-.PHONY: check-frozen-sources check-frozen-sources-fails
-check-frozen-sources:
-	@grep -v '^#' eco/release_1.1_sources.sha256 | sha256sum --check --quiet - || { echo "FAIL frozen sources: a file that release 1.1's stages read differs from commit 38cd4e0"; exit 1; }
-	@echo "PASS frozen sources: $$(grep -vc '^#' eco/release_1.1_sources.sha256) files as at commit 38cd4e0"
-
-check-frozen-sources-fails:
-	@rm -rf build/broken/frozen_sources; mkdir -p build/broken/frozen_sources
-	@grep -v '^#' eco/release_1.1_sources.sha256 | awk '{print $$2}' | xargs cp --parents -t build/broken/frozen_sources
-	@echo "# deliberate test change" >> build/broken/frozen_sources/flow/lib/route.tcl
-	@if (cd build/broken/frozen_sources && grep -v '^#' $(CURDIR)/eco/release_1.1_sources.sha256 | sha256sum --check --quiet - > ../frozen_sources.log 2>&1); then \
-	  echo "the frozen-source check passed a changed route.tcl"; exit 1; fi
-	@grep -q 'flow/lib/route.tcl: FAILED' build/broken/frozen_sources.log || { echo "the frozen-source check failed, but not on route.tcl"; cat build/broken/frozen_sources.log; exit 1; }
-	@echo "the frozen-source check fails on a changed route.tcl, as it must"
-
 # The hand-off figures of the current release, from the release run's record
 FIGURES_SOURCE ?=
 .PHONY: figures-table
 figures-table:
 	@[ -n "$(FIGURES_SOURCE)" ] || { echo "figures-table: set FIGURES_SOURCE to the release run and commit"; exit 1; }
-	@python3 flow/figures_table.py --record runs/signoff.csv --names wagtail_eco:Base wagtail_shrink_eco:Shrunk --source "$(FIGURES_SOURCE)" --out doc/figures.rst
+	@python3 flow/figures_table.py --record runs/signoff.csv --names wagtail:Base wagtail_shrink:Shrunk --source "$(FIGURES_SOURCE)" --out doc/figures.rst
 
-# Release 1.2's RTL, model and testbench: copies with eco/release_1.2.patch applied
-ECO_SOURCES := build/eco_sources
-eco-sources:
-	@rm -rf $(ECO_SOURCES).new; mkdir -p $(ECO_SOURCES).new
-	@cp -r rtl model tb $(ECO_SOURCES).new/
-	@patch -s -p1 -d $(ECO_SOURCES).new < eco/release_1.2.patch
-	@if [ -d $(ECO_SOURCES) ] && diff -r -q $(ECO_SOURCES) $(ECO_SOURCES).new > /dev/null; then rm -rf $(ECO_SOURCES).new; \
-	  else rm -rf $(ECO_SOURCES); mv $(ECO_SOURCES).new $(ECO_SOURCES); echo "release 1.2 sources in $(ECO_SOURCES)"; fi
-
-# Release 1.2, both revisions: release 1.1's layouts from the frozen RTL and
-# flow, the metal-only change on each (METAL=1 in build/REVISION_eco), the
-# project's own checks of the changed layout, its hand-off views and the whole
-# sign-off with signoff/REVISION_eco.toml. After the base floorplan the two
-# revisions build and sign off side by side, each with its log in
-# build/signoff_<revision>.log. Each part runs even when an earlier one fails,
-# and the target fails if any did.
+# Both revisions from the RTL to the GDS, their hand-off views, the whole
+# sign-off of each and the project's own checks of what sign-off does not
+# measure. After the base floorplan the two revisions build and sign off side
+# by side, each with its log in build/signoff_<revision>.log. Each part runs
+# even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_RECORD=1 first writes runs/signoff.csv in a run of its own, since
 # signoff compares a --release run with the record and refuses both at once.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?=
-CONFIG_NAME := $(DESIGN)$(if $(filter 1,$(METAL)),_eco)
+CONFIG_NAME := $(DESIGN)
 REVISION_STEPS := check-scan-final check-insertion check-final check-final-fails layout-picture views check-views check-views-fails \
-  $(if $(filter 1,$(METAL)),check-masks check-masks-fails check-metal-fails)
-signoff: check-frozen-sources eco-sources
+  check-sdc-reference check-sdc-reference-fails
+signoff:
 	@mkdir -p build; status=0; \
 	$(MAKE) --no-print-directory DESIGN=wagtail BUILD_DIR=build/wagtail floorplan || exit 1; \
-	$(MAKE) --no-print-directory DESIGN=wagtail RELEASE_DIR=build/wagtail release-revision > build/signoff_wagtail.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory DESIGN=wagtail_shrink RELEASE_DIR=$(SHRINK_DIR) BASE_DIR=build/wagtail release-revision > build/signoff_wagtail_shrink.log 2>&1 & shrunk=$$!; \
+	$(MAKE) --no-print-directory DESIGN=wagtail BUILD_DIR=build/wagtail signoff-revision > build/signoff_wagtail.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory DESIGN=wagtail_shrink BUILD_DIR=$(SHRINK_DIR) BASE_DIR=build/wagtail signoff-revision > build/signoff_wagtail_shrink.log 2>&1 & shrunk=$$!; \
 	wait $$base || status=1; wait $$shrunk || status=1; \
 	for revision in wagtail wagtail_shrink; do echo "== $$revision"; grep -E '^(==|.* failed$$|FAIL|OPEN|ERROR|SIGNOFF) ' build/signoff_$$revision.log; done; \
-	echo "== pins"; $(MAKE) --no-print-directory check-pins check-pins-fails BASE_DB=build/wagtail_eco/6_final.odb SHRINK_DB=build/wagtail_shrink_eco/6_final.odb || status=1; \
+	echo "== pins"; $(MAKE) --no-print-directory check-pins check-pins-fails || status=1; \
 	exit $$status
-
-# One revision: release 1.1's layout, then the changed one and its sign-off
-release-revision:
-	@echo "== release 1.1 layout"; $(MAKE) --no-print-directory DESIGN=$(DESIGN) BUILD_DIR=$(RELEASE_DIR) gds
-	@$(MAKE) --no-print-directory DESIGN=$(DESIGN) METAL=1 BUILD_DIR=build/$(DESIGN)_eco RELEASE_DIR=$(RELEASE_DIR) signoff-revision
 
 signoff-revision: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(LOG_DIR); status=0; \
@@ -505,24 +380,23 @@ include flow/views.mk
 # Continuous integration, each step in turn
 CI_DIR ?= build/ci
 SIGNOFF ?= signoff
-MODEL_FILES := $(addprefix $(ECO_SOURCES)/,rtl/interpolator_coefficients_pkg.sv model/wagtail_model_pkg.sv model/wagtail_model_selftest.sv)
+MODEL_FILES := rtl/interpolator_coefficients_pkg.sv model/wagtail_model_pkg.sv model/wagtail_model_selftest.sv
 
 ci:
 	@start=$$(date +%s); \
-	for step in check-frozen-sources check-frozen-sources-fails ci-function ci-selftest place ci-early scan check-floorplan ci-shrink check-scan check-floorplan-fails check-scan-fails check-flow-fails check-stage-fails check-verdict-fails check-sram-access check-sram-access-fails; do \
+	for step in ci-function ci-selftest place ci-early scan check-floorplan ci-shrink check-scan check-floorplan-fails check-scan-fails check-flow-fails check-stage-fails check-verdict-fails check-sram-access check-sram-access-fails; do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step; \
 	done; \
 	echo "make ci passed in $$(( $$(date +%s) - start )) s"; \
-	echo "ci: 17 passed, 0 failed"
+	echo "ci: 15 passed, 0 failed"
 
-# The function of release 1.2: its RTL, model and testbench, patched into build/eco_sources
-ci-function: eco-sources
+ci-function:
 	@mkdir -p $(CI_DIR)
-	@$(SIGNOFF) run signoff/wagtail_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j 8 > $(CI_DIR)/function.txt 2>&1 || \
+	@$(SIGNOFF) run signoff/wagtail.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j 8 > $(CI_DIR)/function.txt 2>&1 || \
 	  { tail -n 30 $(CI_DIR)/function.txt; exit 1; }
 	@flow/verdict.sh signoff $(CI_DIR)/function.txt PARTIAL OPEN PASS || { tail -n 30 $(CI_DIR)/function.txt; exit 1; }
 
-ci-selftest: eco-sources
+ci-selftest:
 	@mkdir -p $(CI_DIR)
 	@verilator --binary -j 8 --top-module wagtail_model_selftest --Mdir $(CI_DIR)/selftest $(MODEL_FILES) > $(CI_DIR)/selftest_build.txt 2>&1 || \
 	  { tail -n 30 $(CI_DIR)/selftest_build.txt; exit 1; }

@@ -550,8 +550,20 @@ item [expr {[dict size $islands] == $spare_islands && ![llength $spare_faults]}]
   "[dict size $islands] islands of $spare_islands, [llength [spare_instances]] cells, [llength $used_spares] used, [format %.1f $spare_area] um2[expr {[llength $spare_faults] ? ", [llength $spare_faults] faults: [lrange $spare_faults 0 3]" : ""}]"
 
 # Revision field: each bit's pair abuts in one row, fixed and dont_touch, and
-# the bit reads the cell that the revision selects (0x01 unless REVISION says otherwise).
-set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : 0x01}]
+# the bit reads the cell that the revision selects: the REVISION of
+# rtl/axi_regs.sv, unless the environment's REVISION says otherwise.
+if {[info exists ::env(REVISION)]} {
+  set revision $::env(REVISION)
+} else {
+  set handle [open rtl/axi_regs.sv]
+  set rtl_text [read $handle]
+  close $handle
+  if {![regexp {localparam logic \[7:0\]\s+REVISION = 8'h([0-9A-Fa-f]{2});} $rtl_text -> hex]} {
+    puts "FAIL revision: no REVISION in rtl/axi_regs.sv"
+    exit 1
+  }
+  set revision 0x$hex
+}
 set revision_faults {}
 if {[catch {revision_cells} cells]} {
   lappend revision_faults $cells

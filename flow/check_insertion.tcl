@@ -80,9 +80,6 @@ foreach lib [corner_libs $corner] {
 }
 read_db $check_db
 layer_settings
-set ::clock_tree_built 1
-read_constraints $sdc
-set_propagated_clock [all_clocks]
 
 # Parasitics: a routed database is timed on the ECO stage's SPEF of its
 # corner, and only when the hash recorded beside it (flow/lib/extract.tcl) is
@@ -120,6 +117,11 @@ if {$routed} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+# The SDC picks the port budgets' reference register from the clock arrivals
+# when it is read, so it is read after the parasitics, as sign-off reads it.
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
 # Late arrival of a clock pin's active edge, per clock, in ns

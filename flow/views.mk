@@ -42,9 +42,40 @@ $(VIEWS_DIR)/$(DESIGN)_%.spef: $(BUILD_DIR)/final_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Each mode's SDC as the tool writes it, with the budgets as numbers
-$(VIEWS_DIR)/%.sdc: $(BUILD_DIR)/6_final.odb constraints/%.sdc flow/lib/mode_sdc.tcl $(COMMON)
+# Each mode's SDC as the tool writes it, with the budgets as numbers, read
+# after the final parasitics
+$(VIEWS_DIR)/%.sdc: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef $(BUILD_DIR)/final_spef.source \
+    constraints/%.sdc flow/lib/mode_sdc.tcl $(COMMON)
 	$(call run,views_sdc_$*,$@,env SDC_MODE=$* $(OPENROAD) -no_init -exit flow/lib/mode_sdc.tcl)
+
+# The register that each budget of the hand-off SDCs counts from, against the
+# mean clock arrival from which sign-off counts it, one session a mode and a
+# corner. Every session must print its PASS lines, and none a FAIL.
+SDC_MODES := func shift
+.PHONY: check-sdc-reference check-sdc-reference-fails
+check-sdc-reference: $(SDC_MODES:%=$(VIEWS_DIR)/%.sdc)
+	@mkdir -p $(LOG_DIR); status=0; \
+	for mode in $(SDC_MODES); do for corner in $(VIEW_CORNERS); do \
+	  log=$(LOG_DIR)/check_sdc_reference_$${mode}_$$corner.log; \
+	  REFERENCE_SESSION="$$mode $$corner" $(OPENROAD) -no_init -exit flow/check_sdc_reference.tcl > $$log 2>&1 || status=1; \
+	  grep -q "^PASS reference $$mode $$corner " $$log || status=1; \
+	  grep -E '^(PASS|FAIL)' $$log | cut -c 1-240 || { echo "FAIL sdc_reference $$mode $$corner ended without results"; tail -n 5 $$log; }; \
+	done; done; \
+	if [ $$status = 0 ]; then echo "CHECK SDC REFERENCE PASS"; else echo "CHECK SDC REFERENCE FAIL"; fi; \
+	exit $$status
+
+# The check must fail on a copy of func.sdc whose clk budgets count from the
+# register farthest from the mean (tests/cases/far_reference.tcl).
+check-sdc-reference-fails: $(VIEWS_DIR)/func.sdc
+	@mkdir -p $(BUILD_DIR)/broken $(LOG_DIR)
+	@FAR_SDC=$(BUILD_DIR)/broken/far_func.sdc $(OPENROAD) -no_init -exit tests/cases/far_reference.tcl > $(LOG_DIR)/far_reference.log 2>&1 || \
+	  { tail -n 5 $(LOG_DIR)/far_reference.log; exit 1; }
+	@grep '^far_reference:' $(LOG_DIR)/far_reference.log
+	@if REFERENCE_SESSION="func slow" REFERENCE_SDC=$(BUILD_DIR)/broken/far_func.sdc $(OPENROAD) -no_init -exit flow/check_sdc_reference.tcl > $(LOG_DIR)/check_sdc_reference_far.log 2>&1; then \
+	  echo "check_sdc_reference passed budgets counted from the farthest register"; exit 1; fi
+	@grep -q '^FAIL reference func slow clk ' $(LOG_DIR)/check_sdc_reference_far.log || \
+	  { echo "check_sdc_reference failed, but not on the clk reference"; tail -n 5 $(LOG_DIR)/check_sdc_reference_far.log; exit 1; }
+	@echo "check_sdc_reference fails on budgets counted from the farthest register, as it must"
 
 # The LEF in openroad beside the kit's technology LEF, each Liberty in sta.
 # Every view is checked, and the target fails if any fails.

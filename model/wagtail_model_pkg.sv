@@ -35,6 +35,17 @@ package wagtail_model_pkg;
   localparam int LAG_LIMIT = 192;
   localparam bit [31:0] SETTINGS_RESET = 32'h0066_0801;
 
+  // Registers
+  localparam bit [15:0] ID_CODE = 16'h5750;
+  localparam bit [7:0] REVISION = 8'h03;
+  localparam int COUNTER_LIMIT = 'hFFFF;
+
+  // Counters in the order of the COUNTER_CLEAR bits
+  localparam int TRANSMITS_COUNTER = 0;
+  localparam int WEAK_COUNTER = 1;
+  localparam int FRAMING_COUNTER = 2;
+  localparam int ORPHANS_COUNTER = 3;
+
   typedef enum {
     NO_PULSE,
     FIRST_PULSE,
@@ -61,6 +72,19 @@ package wagtail_model_pkg;
     if (sample.pair_position >= 0 && pair_ready > issuable)
       issuable = pair_ready;
     return issuable;
+  endfunction
+
+  function automatic bit [31:0] id_word(int lag_count);
+    return {ID_CODE, 8'(lag_count), REVISION};
+  endfunction
+
+  // A counter after events counted at one clk_axi edge. FRAMING and ORPHANS stop at 0xFFFF and
+  // lose the events that would take them past it, and TRANSMITS and WEAK wrap.
+  function automatic int counter_after(int counter, int value, int events);
+    int sum = value + events;
+    if (counter == FRAMING_COUNTER || counter == ORPHANS_COUNTER)
+      return sum > COUNTER_LIMIT ? COUNTER_LIMIT : sum;
+    return sum & COUNTER_LIMIT;
   endfunction
 
   // Reduction
@@ -92,7 +116,8 @@ package wagtail_model_pkg;
   // Counters follow event order. The register counts an event at the first
   // clk_axi edge after it, so a read or clear at clk_axi edge A sees exactly
   // the events at clk edges before the previous clk_axi edge. The bench makes
-  // its counter calls at that point.
+  // its counter calls at that point. A saturating counter reaches the same
+  // value whether one edge's events are added one at a time or together.
   //
   // A core reset drops every output not yet sent, and the specification
   // doesn't say how many edges pass before the internal reset acts. So the
@@ -179,7 +204,7 @@ package wagtail_model_pkg;
     endfunction
 
     function int transmits();
-      return transmit_count & 'hffff;
+      return transmit_count;
     endfunction
 
     function int weak_count();
@@ -187,11 +212,11 @@ package wagtail_model_pkg;
     endfunction
 
     function int framing();
-      return framing_count & 'hffff;
+      return framing_count;
     endfunction
 
     function int orphans();
-      return orphan_count & 'hffff;
+      return orphan_count;
     endfunction
 
     // STATUS
@@ -243,7 +268,7 @@ package wagtail_model_pkg;
       bit had_first = first_stored;
 
       if (kind != NO_PULSE) begin
-        framing_count++;
+        framing_count = counter_after(FRAMING_COUNTER, framing_count, 1);
         end_pulse();
       end
 
@@ -258,11 +283,11 @@ package wagtail_model_pkg;
         incoming_threshold = threshold;
       end else if (had_first) begin
         kind = COMBINED_PULSE;
-        transmit_count++;
+        transmit_count = counter_after(TRANSMITS_COUNTER, transmit_count, 1);
         start_combined();
       end else begin
         kind = DISCARDED_PULSE;
-        orphan_count++;
+        orphan_count = counter_after(ORPHANS_COUNTER, orphan_count, 1);
       end
     endfunction
 

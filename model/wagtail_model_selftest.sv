@@ -707,10 +707,10 @@ module wagtail_model_selftest;
     expect_int("ORPHANS cleared", model.orphans(), 0);
     for (int index = 0; index < 65537; index++)
       model.west_sample(16'h0, 1, 1);
-    expect_int("ORPHANS wrapped", model.orphans(), 1);
-    expect_int("FRAMING wrapped", model.framing(), 0);
+    expect_int("ORPHANS saturated", model.orphans(), 'hFFFF);
+    expect_int("FRAMING saturated", model.framing(), 'hFFFF);
     model.west_sample(16'h0, 1, 1);
-    expect_int("FRAMING after wrap", model.framing(), 1);
+    expect_int("FRAMING after saturation", model.framing(), 'hFFFF);
 
     // AXI reset
     model.set_settings(0, 3, 7);
@@ -718,6 +718,74 @@ module wagtail_model_selftest;
     expect_int("SETTINGS after AXI reset", int'(model.settings_word()), 32'h0066_0801);
     expect_int("ORPHANS after AXI reset", model.orphans(), 0);
     expect_int("FRAMING after AXI reset", model.framing(), 0);
+    end_case();
+  endfunction
+
+  // FRAMING and ORPHANS stop at 0xFFFF until a clear or an AXI reset, and TRANSMITS and WEAK wrap.
+  // One-sample orphans are each an orphan and, after the first, an early start, and a one-sample
+  // first pulse is an early start alone.
+  function automatic void case_saturating_counters();
+    wagtail_model model = new();
+    begin_case("saturating counters");
+
+    // one clk_axi edge's events
+    expect_int("FRAMING 0xFFFE and one event", counter_after(FRAMING_COUNTER, 'hFFFE, 1), 'hFFFF);
+    expect_int("FRAMING 0xFFFE and two events", counter_after(FRAMING_COUNTER, 'hFFFE, 2), 'hFFFF);
+    expect_int("ORPHANS 0xFFFD and two events", counter_after(ORPHANS_COUNTER, 'hFFFD, 2), 'hFFFF);
+    expect_int("ORPHANS 0xFFFC and two events", counter_after(ORPHANS_COUNTER, 'hFFFC, 2), 'hFFFE);
+    expect_int("ORPHANS 0xFFFF and one event", counter_after(ORPHANS_COUNTER, 'hFFFF, 1), 'hFFFF);
+    expect_int("FRAMING 0xFFFF and no event", counter_after(FRAMING_COUNTER, 'hFFFF, 0), 'hFFFF);
+    expect_int("TRANSMITS 0xFFFF and one event", counter_after(TRANSMITS_COUNTER, 'hFFFF, 1), 0);
+    expect_int("TRANSMITS 0xFFFE and two events", counter_after(TRANSMITS_COUNTER, 'hFFFE, 2), 0);
+    expect_int("WEAK 0xFFFF and two events", counter_after(WEAK_COUNTER, 'hFFFF, 2), 1);
+    expect_int("ID with nine lags", int'(id_word(9)), 32'h5750_0903);
+    expect_int("ID with seven lags", int'(id_word(7)), 32'h5750_0703);
+
+    // climb to the top
+    for (int index = 0; index < 'hFFFE; index++)
+      model.west_sample(16'h0, 1, 1);
+    expect_int("ORPHANS below the top", model.orphans(), 'hFFFE);
+    expect_int("FRAMING below the top", model.framing(), 'hFFFD);
+    model.west_sample(16'h0, 1, 1);
+    expect_int("ORPHANS at the top", model.orphans(), 'hFFFF);
+    expect_int("FRAMING one below the top", model.framing(), 'hFFFE);
+    model.west_sample(16'h0, 1, 0);
+    expect_int("FRAMING at the top", model.framing(), 'hFFFF);
+    expect_int("ORPHANS after a first pulse", model.orphans(), 'hFFFF);
+    for (int index = 0; index < 3; index++)
+      model.west_sample(16'h0, 1, 1);
+    expect_int("ORPHANS held", model.orphans(), 'hFFFF);
+    expect_int("FRAMING held", model.framing(), 'hFFFF);
+
+    // a core reset keeps them and ends the pulse in progress
+    model.core_reset();
+    model.west_sample(16'h0, 1, 1);
+    expect_int("ORPHANS after a core reset", model.orphans(), 'hFFFF);
+    expect_int("FRAMING after a core reset", model.framing(), 'hFFFF);
+
+    // a clear, then events
+    model.clear_counters(4'b0100);
+    expect_int("FRAMING cleared at the top", model.framing(), 0);
+    expect_int("ORPHANS kept at the top", model.orphans(), 'hFFFF);
+    model.west_sample(16'h0, 1, 1);
+    expect_int("FRAMING after its clear", model.framing(), 1);
+    expect_int("ORPHANS still at the top", model.orphans(), 'hFFFF);
+    model.clear_counters(4'b1000);
+    model.west_sample(16'h0, 1, 1);
+    model.west_sample(16'h0, 1, 1);
+    expect_int("ORPHANS after its clear", model.orphans(), 2);
+    expect_int("FRAMING counts on", model.framing(), 3);
+
+    // an AXI reset clears a saturated counter
+    for (int index = 0; index < 'hFFFF; index++)
+      model.west_sample(16'h0, 1, 1);
+    expect_int("ORPHANS at the top again", model.orphans(), 'hFFFF);
+    model.axi_reset();
+    expect_int("ORPHANS after an AXI reset", model.orphans(), 0);
+    expect_int("FRAMING after an AXI reset", model.framing(), 0);
+    model.west_sample(16'h0, 1, 1);
+    expect_int("ORPHANS counts after an AXI reset", model.orphans(), 1);
+    expect_int("FRAMING counts after an AXI reset", model.framing(), 1);
     end_case();
   endfunction
 
@@ -785,6 +853,7 @@ module wagtail_model_selftest;
     case_clamp_and_energy();
     case_short_second_pulse();
     case_framing();
+    case_saturating_counters();
     case_core_reset();
     case_issue_inputs();
 

@@ -44,8 +44,8 @@ module axi_regs #(
 );
 
   localparam logic [15:0] ID_CODE = 16'h5750;
-  // Revision 0x01 from the metal-programmable field's tie cells
-  localparam logic [7:0]  REVISION = 8'h01;
+  // Revision from the metal-programmable field's tie cells: 0x03 for release 1.3
+  localparam logic [7:0]  REVISION = 8'h03;
   logic [7:0] revision;
 
   revision_field #(
@@ -204,13 +204,33 @@ module axi_regs #(
     end
   end
 
-  // Counters, cleared before the pending events are added
+  // Counters, cleared before the pending events are added. TRANSMITS and WEAK wrap.
+  // FRAMING and ORPHANS saturate at 0xFFFF until they are cleared (release 1.2). They
+  // limit the amount that they add rather than the sum, because release 1.2 makes the
+  // change in metal with spare gates on the amount's two bits: from 0xFFFE up, after
+  // the clear, at most one event is added, and none at 0xFFFF. That is exact for up to
+  // two events at a bus edge, all that can come while clk_axi_en is high in every
+  // second clk cycle, and the assertion below holds the design to it.
+  localparam logic [3:0] SATURATES = 4'b1100;
   logic        clear_write;
   logic [3:0]  counter_clear;
   logic [15:0] counter [4];
+  logic [15:0] counter_base [4];
+  logic [1:0]  counted [4];
 
   assign clear_write = write_fire & (write_word == WORD_COUNTER_CLEAR) & write_strobe[0];
   assign counter_clear = clear_write ? write_data[3:0] : 4'b0000;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      counter_base[index] = counter_clear[index] ? 16'd0 : counter[index];
+      if (SATURATES[index] && (&counter_base[index][15:1])) begin
+        counted[index] = {1'b0, ~counter_base[index][0] & (|event_pending[index])};
+      end else begin
+        counted[index] = event_pending[index];
+      end
+    end
+  end
 
   always_ff @(posedge clk_axi or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,7 +239,16 @@ module axi_regs #(
       end
     end else begin
       for (int index = 0; index < 4; index++) begin
-        counter[index] <= (counter_clear[index] ? 16'd0 : counter[index]) + {14'd0, event_pending[index]};
+        counter[index] <= counter_base[index] + {14'd0, counted[index]};
+      end
+    end
+  end
+
+  // at most two events of one counter at a bus edge
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && clk_axi_en) begin
+      for (int index = 0; index < 4; index++) begin
+        assert (event_pending[index] != 2'd3);
       end
     end
   end

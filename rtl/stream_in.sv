@@ -3,10 +3,13 @@
 // Every west sample is captured as it arrives with the settings of that edge, and judged in the
 // next cycle as part of a first pulse, a combined second pulse or nothing, so the pulse state never
 // waits. Samples that go on the bus then pass a two-entry skid buffer and the bus register, where a
-// second-pulse sample waits for the combination side's ready and bf_ready falls behind it. The
-// events and the drop of bf_ready behind a combined second pulse that must wait are decided from
-// the west pins at the accepting edge itself, which takes one gate level between the pins and the
-// bf_ready flop. The events then wait one cycle in flops of their own next to the west pins.
+// combined second pulse's bf_start sample waits until the previous combined pulse has left, and
+// bf_ready falls behind it. The west stops a combined second pulse before a sample that the
+// second-pulse buffer could not take without the east edge moving on, so no second-pulse sample
+// ever waits on the bus ahead of a later pulse; a bf_start at the pins is never stopped. The
+// events and the drop of bf_ready are decided from the west pins at the accepting edge itself,
+// through a few gates between the pins and the bf_ready flop. The events then wait one cycle in
+// flops of their own next to the west pins.
 
 module stream_in (
   input  logic        clk,
@@ -25,6 +28,7 @@ module stream_in (
 
   input  logic        second_start_ready,
   input  logic        second_sample_ready,
+  input  logic [6:0]  issue_row,
 
   output logic        sample_valid,
   output logic        sample_second,
@@ -39,6 +43,7 @@ module stream_in (
   output logic [3:0]  first_shift,
 
   output logic        first_stored,
+  output logic        start_waiting,
   output logic        event_transmit,
   output logic        event_orphan,
   output logic        event_framing
@@ -144,9 +149,13 @@ module stream_in (
   assign item_valid = item.sample || item.ending;
 
   // state after the captured sample, which the sample at the pins will find
-  logic in_progress_next;
+  logic        in_progress_next;
+  kind_t       kind_next;
+  logic [12:0] position_next;
 
   assign in_progress_next = begins || (in_progress && !(continues && pulse_last));
+  assign kind_next = begins ? start_kind : kind;
+  assign position_next = begins ? 13'd1 : (continues ? position + 13'd1 : position);
 
   always_comb begin
     if (begins) begin
@@ -170,10 +179,10 @@ module stream_in (
       pulse_threshold <= '0;
     end else begin
       first_stored <= stored_next;
+      position <= position_next;
       if (begins) begin
         in_progress <= 1'b1;
         kind <= start_kind;
-        position <= 13'd1;
         if (start_kind == KIND_FIRST) begin
           first_shift <= capture_shift;
           first_threshold <= capture_threshold;
@@ -182,11 +191,8 @@ module stream_in (
           pulse_shift <= first_shift;
           pulse_threshold <= first_threshold;
         end
-      end else if (continues) begin
-        position <= position + 13'd1;
-        if (pulse_last) begin
-          in_progress <= 1'b0;
-        end
+      end else if (continues && pulse_last) begin
+        in_progress <= 1'b0;
       end
     end
   end
@@ -237,7 +243,6 @@ module stream_in (
   assign bus_next = (skid_count != 2'd0) ? skid[0] : item;
 
   // a combined start that finds the previous pulse still leaving holds bf_ready low until it is on the bus
-  logic start_waiting;
   logic start_arrives;
   logic start_leaves;
   logic start_waiting_next;
@@ -246,12 +251,26 @@ module stream_in (
   assign start_leaves = sample_valid && sample_start && sample_second;
   assign start_waiting_next = start_arrives || (start_waiting && !start_leaves);
 
+  // Room in the second-pulse buffer. align_buffer takes the second-pulse sample of index n (from 0)
+  // while n / 8 < 16 x issue_row + 57, and issue_row only grows within a pulse. second_room, set at
+  // edge E - 1, says that the sample that edge E + 1 may accept still fits: its index is at most
+  // position_next + 2, position_next counting the samples up to the one captured at E - 1. A start
+  // accepted at E - 1 begins a new count. The west stops only while the pulse that continues at
+  // the pins is a combined second pulse, and never before a bf_start.
+  logic        second_room;
+  logic [13:0] room_index;
+  logic        west_stop;
+
+  assign room_index = 14'(position_next) + 14'd2;
+  assign west_stop = in_progress_next && (kind_next == KIND_COMBINED) && !second_room && !(bf_valid && bf_start);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid[0] <= '0;
       skid[1] <= '0;
       skid_count <= 2'd0;
       start_waiting <= 1'b0;
+      second_room <= 1'b1;
       bf_ready <= 1'b0;
     end else begin
       if (pop) begin
@@ -265,7 +284,8 @@ module stream_in (
       end
       skid_count <= skid_count_next;
       start_waiting <= start_waiting_next;
-      bf_ready <= (skid_count_next == 2'd0) && !start_waiting_next;
+      second_room <= accept_start || ({1'b0, room_index[13:3]} < 12'({issue_row, 4'd0} + 11'd57));
+      bf_ready <= (skid_count_next == 2'd0) && !start_waiting_next && !west_stop;
     end
   end
 

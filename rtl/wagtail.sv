@@ -84,6 +84,8 @@ module wagtail #(
   logic [7:0] settings_threshold;
   logic       first_stored;
   logic       status_active;
+  logic       status_pulse;
+  logic       start_waiting;
   logic       event_transmit;
   logic       event_weak;
   logic       event_framing;
@@ -139,6 +141,7 @@ module wagtail #(
   logic [3:0]  pulse_shift;
   logic [7:0]  pulse_threshold;
   logic [3:0]  first_shift;
+  logic [6:0]  issue_row;
 
   stream_in u_stream_in (
     .clk                 (clk),
@@ -154,6 +157,7 @@ module wagtail #(
     .settings_threshold  (settings_threshold),
     .second_start_ready  (second_start_ready),
     .second_sample_ready (second_sample_ready),
+    .issue_row           (issue_row),
     .sample_valid        (sample_valid),
     .sample_second       (sample_second),
     .sample_start        (sample_start),
@@ -166,6 +170,7 @@ module wagtail #(
     .pulse_threshold     (pulse_threshold),
     .first_shift         (first_shift),
     .first_stored        (first_stored),
+    .start_waiting       (start_waiting),
     .event_transmit      (event_transmit),
     .event_orphan        (event_orphan),
     .event_framing       (event_framing)
@@ -298,8 +303,11 @@ module wagtail #(
   logic             first_read_enable;
   logic [7:0]       first_read_address;
   logic [31:0]      first_read_data;
-  logic [6:0]       issue_row;
   logic             east_done;
+
+  // STATUS bit 1: the combined pulse that the align buffer holds, or a combined bf_start that
+  // stream_in holds while the previous combined pulse leaves the east edge
+  assign status_active = status_pulse || start_waiting;
 
   align_buffer u_align_buffer (
     .clk                 (clk),
@@ -322,7 +330,7 @@ module wagtail #(
     .result_line         (result_line),
     .result_segment      (result_segment),
     .result_combined_lag (result_combined_lag),
-    .status_active       (status_active),
+    .status_active       (status_pulse),
     .pulse_clear         (pulse_clear),
     .second_pairs        (second_pairs),
     .second_complete     (second_complete),

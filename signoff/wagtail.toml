@@ -94,5 +94,6 @@ modes = ["shift"]
 reason = "test_mode bypasses reset_sync, so the tester drives the clear pins straight from the reset pins and holds them steady while it shifts"
 
 # Hand-off views
-# views/ holds release 1.2's views, which signoff/wagtail_eco.toml holds with
-# [[rebuilt]] rows. Release 1.1's committed views are those of commit 61d2289.
+# views/ holds the views of the release that README.rst declares, copied
+# from its release run's build after the run, so no [[rebuilt]] rows stand
+# here. signoff/wagtail_eco.toml holds release 1.2's views (commit 4bf30d7).

@@ -5,6 +5,8 @@ module wagtail_tb;
   import wagtail_model_pkg::wagtail_model;
   import wagtail_model_pkg::east_sample_t;
   import wagtail_model_pkg::north_result_t;
+  import wagtail_model_pkg::counter_after;
+  import wagtail_model_pkg::id_word;
   import wagtail_tb_pkg::*;
 
   // Register map
@@ -183,6 +185,7 @@ module wagtail_tb;
   combined_timing waiting_records[$];
   combined_timing result_record;
   longint last_east_edge = 0;
+  longint east_done_edge = 0;
   longint ready_low_count = 0;
   int drain_pause_most = 0;
   int drains_checked = 0;
@@ -471,27 +474,34 @@ module wagtail_tb;
     endcase
   endfunction
 
+  // The events of one clk_axi edge are added together, as the model's counter_after() takes them
   function automatic void count_events();
+    int counted[4] = '{0, 0, 0, 0};
     while (optional_events.size() > 0 && counting_edge(optional_events[0]) <= cycle) begin
       counter_optional[optional_counters[0]]++;
       void'(optional_events.pop_front());
       void'(optional_counters.pop_front());
     end
     while (transmit_events.size() > 0 && counting_edge(transmit_events[0]) <= cycle) begin
-      counter_shadow[TRANSMITS] = (counter_shadow[TRANSMITS] + 1) & 'hFFFF;
+      counted[TRANSMITS]++;
       void'(transmit_events.pop_front());
     end
     while (weak_events.size() > 0 && counting_edge(weak_events[0]) <= cycle) begin
-      counter_shadow[WEAK] = (counter_shadow[WEAK] + 1) & 'hFFFF;
+      counted[WEAK]++;
       void'(weak_events.pop_front());
     end
     while (framing_events.size() > 0 && counting_edge(framing_events[0]) <= cycle) begin
-      counter_shadow[FRAMING] = (counter_shadow[FRAMING] + 1) & 'hFFFF;
+      counted[FRAMING]++;
       void'(framing_events.pop_front());
     end
     while (orphan_events.size() > 0 && counting_edge(orphan_events[0]) <= cycle) begin
-      counter_shadow[ORPHANS] = (counter_shadow[ORPHANS] + 1) & 'hFFFF;
+      counted[ORPHANS]++;
       void'(orphan_events.pop_front());
+    end
+    foreach (counted[counter]) begin
+      if (trace && counted[counter] > 0)
+        $display("trace %0d: counter %0d counts %0d at %04h", cycle, counter, counted[counter], counter_shadow[counter]);
+      counter_shadow[counter] = counter_after(counter, counter_shadow[counter], counted[counter]);
     end
   endfunction
 
@@ -547,9 +557,9 @@ module wagtail_tb;
 
     model.west_sample(action.data, action.start, action.second);
 
-    if ((model.transmits() != transmits_before) != expect_transmit ||
-        (model.framing() != framing_before) != expect_framing ||
-        (model.orphans() != orphans_before) != expect_orphan)
+    if (model.transmits() != counter_after(TRANSMITS, transmits_before, int'(expect_transmit)) ||
+        model.framing() != counter_after(FRAMING, framing_before, int'(expect_framing)) ||
+        model.orphans() != counter_after(ORPHANS, orphans_before, int'(expect_orphan)))
       fail($sformatf("bench and model disagree on the counters at the bf_start of edge %0d", action.moment));
     if (expect_transmit)
       record_event(TRANSMITS, action.moment);
@@ -871,6 +881,7 @@ module wagtail_tb;
   endfunction
 
   function automatic void east_record_done();
+    east_done_edge = cycle;
     if (east_record.expected == PULSE_SAMPLES && ready_low_count == east_record.ready_low_before_drain) begin
       drains_checked++;
       if (east_record.pause > drain_pause_most)
@@ -959,11 +970,13 @@ module wagtail_tb;
   endfunction
 
   int read_counter = -1;
+  int read_optional = 0;
 
   function automatic void counter_choices(int counter);
     read_counter = counter;
-    for (int extra = 0; extra <= counter_optional[counter]; extra++)
-      read_choices.push_back(32'((counter_shadow[counter] + extra) & 'hFFFF));
+    read_optional = counter_optional[counter];
+    for (int extra = 0; extra <= read_optional; extra++)
+      read_choices.push_back(32'(counter_after(counter, counter_shadow[counter], extra)));
   endfunction
 
   function automatic void expect_read(bit [7:0] address);
@@ -972,7 +985,7 @@ module wagtail_tb;
     read_mask = 32'hFFFF_FFFF;
     case (address[7:2])
       6'd0: begin
-        read_choices.push_back({16'h5750, 8'(lag_count), 8'h01});
+        read_choices.push_back(id_word(lag_count));
         if (!lag_count_known)
           read_mask = 32'hFFFF_00FF;
       end
@@ -987,19 +1000,22 @@ module wagtail_tb;
     endcase
   endfunction
 
+  // A counter read settles the open events counted before the edge that took it. Events counted since
+  // that edge stay in the shadow, and open ones since then stay open.
   function automatic void check_read_data();
-    bit matched = 1'b0;
+    int settled = -1;
     foreach (read_choices[index])
-      if ((axi_rdata & read_mask) == (read_choices[index] & read_mask))
-        matched = 1'b1;
+      if (settled < 0 && (axi_rdata & read_mask) == (read_choices[index] & read_mask))
+        settled = index;
     register_checks++;
     if (trace)
       $display("trace %0d: read %02h returns %08h", cycle, read_job.address, axi_rdata);
-    if (!matched)
+    if (settled < 0)
       fail($sformatf("read of %02h returned %08h, expected %08h", read_job.address, axi_rdata, read_choices[0]));
-    else if (read_counter >= 0 && counter_optional[read_counter] > 0) begin
-      counter_shadow[read_counter] = int'(axi_rdata[15:0]);
-      counter_optional[read_counter] = 0;
+    else if (read_counter >= 0 && read_optional > 0) begin
+      counter_shadow[read_counter] = counter_after(read_counter, counter_shadow[read_counter], settled);
+      counter_optional[read_counter] -= read_optional;
+      read_optional = 0;
     end
   endfunction
 
@@ -1021,6 +1037,8 @@ module wagtail_tb;
           if (held_data[counter]) begin
             counter_shadow[counter] = 0;
             counter_optional[counter] = 0;
+            if (counter == read_counter)
+              read_optional = 0;
           end
         action.kind = CLEAR_ACTION;
         action.moment = cycle;
@@ -1761,9 +1779,48 @@ module wagtail_tb;
     read_check(ORPHANS_ADDRESS);
   endtask
 
+  // FRAMING and ORPHANS climb to the top through rst_axi_n, which clears them, and rst_n, which keeps
+  // them, and saturate with two events each, FRAMING at 0xFFFD and ORPHANS at 0xFFFE. rst_axi_n
+  // then clears them at 0xFFFF while early starts go on. The first start after rst_n ends no pulse,
+  // so FRAMING falls one behind ORPHANS, which lets the top-up reach the targets.
+  task automatic climb_through_resets();
+    longint mark;
+    phase = "climb to FRAMING 0xFFFD and ORPHANS 0xFFFE, rst_axi_n after 16,000 starts";
+    axi_write(CLEAR_ADDRESS, 32'hC);
+    mark = west_accepted;
+    start_climb('hFFFE, 'hFFFE);
+    wait_accepted(mark + 16000, 20000);
+    pull_resets(1'b0, 1'b1);
+    phase = "climb with rst_n after 40,000 starts";
+    wait_accepted(mark + 40000, 30000);
+    pull_resets(1'b1, 1'b0);
+    finish_climb('hFFFD, 'hFFFE);
+
+    phase = "FRAMING saturates with two events at 0xFFFD and ORPHANS with two at 0xFFFE";
+    starts_meet_read("oo", FRAMING_ADDRESS);
+    expect_counters('hFFFF, 'hFFFF);
+    phase = "events at 0xFFFF";
+    starts_meet_read("fo", ORPHANS_ADDRESS);
+    expect_counters('hFFFF, 'hFFFF);
+
+    phase = "rst_axi_n at 0xFFFF among early starts";
+    mark = west_accepted;
+    repeat (60)
+      push_beat(16'(drive_random.next()), 1'b1, 1'b1);
+    wait_accepted(mark + 20);
+    pull_resets(1'b0, 1'b1);
+    wait_west_done();
+    while (axi_window.open)
+      step(1);
+    read_check(FRAMING_ADDRESS);
+    read_check(ORPHANS_ADDRESS);
+    if (counter_shadow[FRAMING] == 'hFFFF || counter_shadow[ORPHANS] == 'hFFFF || counter_shadow[ORPHANS] == 0)
+      fail("test: rst_axi_n did not fall among the early starts");
+  endtask
+
   task automatic run_resets();
     prologue();
-    watchdog_limit = cycle + 45000;
+    watchdog_limit = cycle + 150000;
     east_always_ready = 1'b1;
 
     // Counters with something to lose
@@ -1779,6 +1836,7 @@ module wagtail_tb;
     sweep_both_resets();
     write_settings(1'b1, 8, 102);
     resets_in_traffic();
+    climb_through_resets();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2062,6 +2120,8 @@ module wagtail_tb;
 
     status_polling();
     threshold_handover();
+    wait_quiet();
+    status_handover_cases();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2147,6 +2207,9 @@ module wagtail_tb;
     wait_quiet();
     east_after_valid = 1'b0;
     east_ready_permille = 1000;
+
+    phase = "west stop";
+    west_stop_cases();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2489,7 +2552,7 @@ module wagtail_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // counters: two events in one clk_axi cycle, clears that meet them, and 16-bit wrapping
+  // counters: two events in one clk_axi cycle, clears that meet them, saturation at 0xFFFF and WEAK wrapping
 
   // Orphan starts on consecutive samples, the first one on edge start
   task automatic consecutive_starts(longint start, int count);
@@ -2552,12 +2615,178 @@ module wagtail_tb;
     end
   endtask
 
+  // Saturation of FRAMING and ORPHANS
+
+  // Starts on consecutive edges that take FRAMING and ORPHANS from their values after every event so
+  // far to the targets. An orphan raises both, a one-sample first pulse FRAMING alone, and a start
+  // that finds no pulse in progress is no early start. Returns 0 when FRAMING would have to fall
+  // further behind ORPHANS.
+  function automatic bit push_climb(int framing_target, int orphans_target);
+    int orphans = orphans_target - counter_shadow[ORPHANS];
+    int starts = framing_target - counter_shadow[FRAMING] + (pulse_kind == NO_PULSE_IN ? 1 : 0);
+    if (orphans < 0 || starts < orphans)
+      return 1'b0;
+    repeat (starts - orphans)
+      push_beat(16'(drive_random.next()), 1'b1, 1'b0);
+    repeat (orphans)
+      push_beat(16'(drive_random.next()), 1'b1, 1'b1);
+    return 1'b1;
+  endfunction
+
+  // FRAMING is cleared first when it would have to fall behind ORPHANS
+  task automatic start_climb(int framing_target, int orphans_target);
+    if (push_climb(framing_target, orphans_target))
+      return;
+    axi_write(CLEAR_ADDRESS, 32'h4);
+    if (!push_climb(framing_target, orphans_target))
+      fail($sformatf("test: no climb from FRAMING %04h and ORPHANS %04h to %04h and %04h",
+                     counter_shadow[FRAMING], counter_shadow[ORPHANS], framing_target, orphans_target));
+  endtask
+
+  // Waits for the climb's starts and their counts, and tops the climb up after a reset took events from it
+  task automatic finish_climb(int framing_target, int orphans_target);
+    for (int round = 0; ; round++) begin
+      wait_west_done(80000);
+      step(8);
+      read_check(FRAMING_ADDRESS);
+      read_check(ORPHANS_ADDRESS);
+      if (counter_shadow[FRAMING] == framing_target && counter_shadow[ORPHANS] == orphans_target)
+        return;
+      if (round == 2)
+        break;
+      start_climb(framing_target, orphans_target);
+    end
+    fail($sformatf("test: the climb ended at FRAMING %04h and ORPHANS %04h, not %04h and %04h",
+                   counter_shadow[FRAMING], counter_shadow[ORPHANS], framing_target, orphans_target));
+  endtask
+
+  // Starts from an odd edge, so that two on consecutive edges are counted at one clk_axi edge, with a
+  // read of address at that edge and a clear of mask landing there. In pattern 'o' is an orphan, 'f' a
+  // one-sample first pulse and '.' an edge without a sample.
+  task automatic starts_meet_read(string pattern, bit [7:0] address, bit [3:0] mask = 4'b0000);
+    bit [31:0] data;
+    longint start;
+    longint counted;
+    int idle = 0;
+    step_to_axi_edge();
+    start = cycle + 9;
+    counted = counting_edge(start + pattern.len() - 1);
+    for (longint moment = cycle + 1; moment <= counted - 2; moment++) begin
+      step_to(moment);
+      if (moment == start - 1)
+        foreach (pattern[index])
+          if (pattern[index] == ".")
+            idle++;
+          else begin
+            push_beat(16'(drive_random.next()), 1'b1, pattern[index] == "o", idle);
+            idle = 0;
+          end
+      if (moment == counted - 2) begin
+        axi_read_start(address);
+        if (mask != 0)
+          axi_write_start(CLEAR_ADDRESS, {28'h0, mask});
+      end
+    end
+    axi_read_wait(data);
+    if (mask != 0)
+      axi_write_wait();
+    if (read_job.accept_edge != counted || (mask != 0 && write_job.accept_edge != counted) ||
+        last_start_edge != start + pattern.len() - 1)
+      fail($sformatf("test: starts up to %0d, read at %0d and clear at %0d, planned %0d and %0d",
+                     last_start_edge, read_job.accept_edge, write_job.accept_edge, start + pattern.len() - 1, counted));
+    read_check(FRAMING_ADDRESS);
+    read_check(ORPHANS_ADDRESS);
+  endtask
+
+  function automatic void expect_counters(int framing, int orphans);
+    if (counter_shadow[FRAMING] != framing || counter_shadow[ORPHANS] != orphans)
+      fail($sformatf("test: FRAMING %04h and ORPHANS %04h, planned %04h and %04h",
+                     counter_shadow[FRAMING], counter_shadow[ORPHANS], framing, orphans));
+  endfunction
+
+  // Two climbs to the top. In the first FRAMING saturates with one event at 0xFFFE and ORPHANS with
+  // two at 0xFFFD, and both are cleared at 0xFFFF at an edge that counts new events. In the second
+  // FRAMING saturates with two events at 0xFFFE and ORPHANS with one, and both stay at 0xFFFF through
+  // rst_n. A read meets each count that saturates a counter.
+  task automatic saturating_climbs();
+    phase = "climb to FRAMING 0xFFFE and ORPHANS 0xFFFC";
+    axi_write(CLEAR_ADDRESS, 32'hC);
+    start_climb('hFFFE, 'hFFFC);
+    finish_climb('hFFFE, 'hFFFC);
+    phase = "FRAMING saturates with one event at 0xFFFE";
+    starts_meet_read("o", FRAMING_ADDRESS);
+    expect_counters('hFFFF, 'hFFFD);
+    phase = "ORPHANS saturates with two events at 0xFFFD";
+    starts_meet_read("oo", ORPHANS_ADDRESS);
+    expect_counters('hFFFF, 'hFFFF);
+    phase = "events at 0xFFFF";
+    starts_meet_read("of", FRAMING_ADDRESS);
+    starts_meet_read("o.o", ORPHANS_ADDRESS);
+    phase = "FRAMING and ORPHANS cleared at 0xFFFF where two events are counted";
+    starts_meet_read("fo", FRAMING_ADDRESS, 4'b1100);
+    expect_counters(2, 1);
+
+    phase = "climb to FRAMING and ORPHANS 0xFFFE";
+    start_climb('hFFFE, 'hFFFE);
+    finish_climb('hFFFE, 'hFFFE);
+    phase = "FRAMING saturates with two events at 0xFFFE and ORPHANS with one";
+    starts_meet_read("fo", ORPHANS_ADDRESS);
+    expect_counters('hFFFF, 'hFFFF);
+    phase = "rst_n at 0xFFFF";
+    pull_resets(1'b1, 1'b0);
+    step(12);
+    starts_meet_read("o", FRAMING_ADDRESS);
+    starts_meet_read("oo", ORPHANS_ADDRESS);
+    phase = "ORPHANS cleared at 0xFFFF where two events are counted";
+    starts_meet_read("oo", ORPHANS_ADDRESS, 4'b1000);
+    expect_counters('hFFFF, 2);
+  endtask
+
+  // 257 silent transmits at full rate send 65,792 weak results, so WEAK wraps. It is read on the way,
+  // back to back from 0xFFC0 until it wraps, and once after the wrap.
+  task automatic weak_wraps();
+    echo_scene scene = new();
+    longint deadline;
+    phase = "WEAK wraps";
+    for (int line = 0; line < LINES; line++)
+      scene.set_content(line, 0, SEGMENTS - 1, SILENT);
+    scene.build(scene_random);
+    axi_write(CLEAR_ADDRESS, 32'h3);
+
+    // The last two transmits are queued together, so that the wrap comes while the reads wait for it
+    for (int transmit = 0; transmit < 257; transmit++) begin
+      push_pulse(scene, 1'b0);
+      push_pulse(scene, 1'b1);
+      if (transmit < 255)
+        wait_accepted(west_pushed - PULSE_SAMPLES, 3 * PULSE_SAMPLES);
+      if (transmit % 32 == 0) begin
+        read_check(WEAK_ADDRESS);
+        read_check(TRANSMITS_ADDRESS);
+      end
+    end
+
+    deadline = cycle + 4 * PULSE_SAMPLES;
+    while (counter_shadow[WEAK] < 'hFFC0 && cycle < deadline)
+      step(1);
+    while (counter_shadow[WEAK] >= 'hFFC0 && cycle < deadline)
+      read_check(WEAK_ADDRESS);
+    read_check(WEAK_ADDRESS);
+    if (cycle >= deadline)
+      fail($sformatf("test: WEAK at %04h, not wrapped within %0d edges of the last transmit", counter_shadow[WEAK], 4 * PULSE_SAMPLES));
+    wait_west_done();
+    wait_quiet();
+    read_check(WEAK_ADDRESS);
+    read_check(TRANSMITS_ADDRESS);
+    if (counter_shadow[WEAK] != 257 * 256 - 65536 || counter_shadow[TRANSMITS] != 257)
+      fail($sformatf("test: WEAK %0d and TRANSMITS %0d after 257 silent transmits, planned 256 and 257",
+                     counter_shadow[WEAK], counter_shadow[TRANSMITS]));
+  endtask
+
   task automatic run_counters();
     longint start;
     longint counted;
-    longint mark;
     prologue();
-    watchdog_limit = cycle + 140000;
+    watchdog_limit = cycle + 4500000;
     east_always_ready = 1'b1;
 
     phase = "two events in one clk_axi cycle";
@@ -2613,23 +2842,8 @@ module wagtail_tb;
       end
 
     weak_meets_clear();
-
-    // 65,540 early starts in a row, read on the way and after both counters wrap
-    phase = "counters wrap";
-    axi_write(CLEAR_ADDRESS, 32'hF);
-    mark = west_pushed;
-    for (int index = 0; index < 65540; index++)
-      push_beat(16'(index), 1'b1, 1'b1);
-    wait_accepted(mark + 30000, 80000);
-    read_check(ORPHANS_ADDRESS);
-    wait_accepted(mark + 65530, 80000);
-    read_check(FRAMING_ADDRESS);
-    wait_west_done(2000);
-    step(8);
-    read_check(ORPHANS_ADDRESS);
-    read_check(FRAMING_ADDRESS);
-    if (counter_shadow[ORPHANS] != 65540 - 65536)
-      fail($sformatf("test: ORPHANS was expected to wrap to 4, the bench has %0d", counter_shadow[ORPHANS]));
+    saturating_climbs();
+    weak_wraps();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2685,6 +2899,202 @@ module wagtail_tb;
     wait_west_done();
     stop_reading = 1'b1;
     wait_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // West stop, part of the backpressure run: a combined second pulse whose east edge is held off
+  // fills the second-pulse buffer until the west stops. A second pulse cut by the next bf_start at
+  // each count around that point must leave the next pulse, first, orphan or discarded, streaming
+  // at one sample a cycle while hf_ready stays low (interface.rst, Flow control: first pulses and
+  // discarded pulses never wait for the east edge). The default settings apply, and hf_ready falls
+  // after the edge that takes the second pulse's 1,285th sample.
+
+  localparam int STOP_HOLD_AT = 1285;
+  localparam int STOP_HOLD_EDGES = 1500;
+  typedef enum {NEXT_FIRST, NEXT_ORPHAN, NEXT_DISCARDED, NEXT_NONE} next_pulse_t;
+
+  // Returns the second-pulse samples taken when the hold ends
+  task automatic cut_near_stop(echo_scene scene, int second_samples, next_pulse_t next_kind, output int taken);
+    longint mark;
+    longint east_mark;
+    longint second_done_edge = 0;
+    longint hold_end;
+    int next_samples = next_kind == NEXT_FIRST ? PULSE_SAMPLES : 2000;
+    int next_taken;
+    int rows_out;
+
+    phase = $sformatf("second pulse of %0d samples, then %s, east held off", second_samples, next_kind.name());
+    wait_quiet();
+    if (!model.stored())
+      fail("test: no first pulse stored before the second pulse");
+    mark = west_pushed;
+    east_mark = east_checks;
+    push_pulse(scene, 1'b1, second_samples);
+    case (next_kind)
+      NEXT_FIRST: push_pulse(scene, 1'b0);
+      NEXT_ORPHAN: push_pulse(scene, 1'b1, next_samples);
+      NEXT_DISCARDED: push_pulse(scene, 1'b0, next_samples);
+      default: ;
+    endcase
+    if (next_kind == NEXT_DISCARDED) begin
+      wait_accepted(mark + 1);
+      write_settings(1'b0, 8, 102);
+    end
+    wait_accepted(mark + STOP_HOLD_AT);
+    east_hold_low = 1'b1;
+    repeat (STOP_HOLD_EDGES) begin
+      step(1);
+      if (second_done_edge == 0 && west_accepted >= mark + second_samples)
+        second_done_edge = cycle;
+    end
+    hold_end = cycle;
+    taken = int'(west_accepted - mark);
+    rows_out = (east_checks - east_mark) / ROW_SAMPLES;
+    flow_checks++;
+    if (next_kind == NEXT_NONE) begin
+      // The stop point, in port terms: bf_ready falls only once 128 R + 454 of the pulse's samples
+      // are in, R being the rows that the east edge has completely accepted
+      $display("%s: the west stopped after %0d second-pulse samples, with %0d rows sent east", test_name, taken, rows_out);
+      if (taken < ROW_SAMPLES * rows_out + 454)
+        fail($sformatf("the west stopped after %0d second-pulse samples with %0d rows sent east, below 128 x %0d + 454",
+                       taken, rows_out, rows_out));
+    end else if (second_done_edge == 0)
+      $display("%s: second pulse cut after %0d samples waits at sample %0d, as the buffer is full", test_name,
+               second_samples, taken + 1);
+    else begin
+      next_taken = taken - second_samples;
+      $display("%s: second pulse cut after %0d samples, all in by edge %0d; %s pulse: %0d samples in the next %0d edges",
+               test_name, second_samples, second_done_edge, next_kind.name(), next_taken, hold_end - second_done_edge);
+      if (next_taken < next_samples && next_taken < hold_end - second_done_edge - 1)
+        fail($sformatf("the %s pulse after a second pulse cut at %0d samples took %0d samples in %0d edges with hf_ready low",
+                       next_kind.name(), second_samples, next_taken, hold_end - second_done_edge));
+    end
+    east_hold_low = 1'b0;
+    if (next_kind == NEXT_DISCARDED) begin
+      wait_accepted(mark + second_samples + 1);
+      write_settings(1'b1, 8, 102);
+    end
+    wait_west_done();
+  endtask
+
+  task automatic west_stop_cases();
+    echo_scene scene;
+    int stop;
+    int taken;
+
+    watchdog_limit = cycle + 400000;
+    write_settings(1'b1, 8, 102);
+    scene = speckle_scene();
+    push_pulse(scene, 1'b0);
+    wait_west_done();
+
+    // Where the west stops a whole second pulse
+    cut_near_stop(scene, PULSE_SAMPLES, NEXT_NONE, stop);
+    push_pulse(scene, 1'b0);
+    wait_west_done();
+
+    // Cuts around that point, each followed by a first pulse that the next cut uses
+    for (int cut = stop - 3; cut <= stop + 2; cut++)
+      cut_near_stop(scene, cut, NEXT_FIRST, taken);
+
+    // Orphans and discarded pulses after the cut
+    for (int cut = stop - 1; cut <= stop; cut++) begin
+      cut_near_stop(scene, cut, NEXT_ORPHAN, taken);
+      push_pulse(scene, 1'b0);
+      wait_west_done();
+      cut_near_stop(scene, cut, NEXT_DISCARDED, taken);
+      push_pulse(scene, 1'b0);
+      wait_west_done();
+    end
+    wait_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // STATUS handover, part of the registers run: STATUS polled back to back while a combined pulse's bf_start waits for the
+  // previous combined pulse to leave the east edge. Bit 1 must read 1 at every read from the bf_start
+  // on (interface.rst, Registers). The reads begin one edge later in each of four transmits, so
+  // that they land at each edge after the previous pulse's last east sample.
+
+  // Shared with the polling process
+  bit status_polling_on = 1'b0;
+  longint status_read_edges[$];
+  bit [31:0] status_read_values[$];
+
+  task automatic status_handover_cases();
+    echo_scene scene;
+    bit [31:0] data;
+    longint start_edge;
+    longint done_edge;
+    int waits_before;
+    bit seen_after[8];
+
+    watchdog_limit = cycle + 200000;
+    east_always_ready = 1'b0;
+    write_settings(1'b1, 8, 102);
+    scene = speckle_scene();
+    foreach (seen_after[index])
+      seen_after[index] = 1'b0;
+
+    fork
+      while (!stop_reading) begin
+        if (status_polling_on) begin
+          axi_read(STATUS_ADDRESS, data);
+          status_read_edges.push_back(read_job.accept_edge);
+          status_read_values.push_back(data);
+        end else
+          step(1);
+      end
+    join_none
+
+    for (int offset = 0; offset < 4; offset++) begin
+      longint mark;
+      phase = $sformatf("STATUS polled as a waiting second pulse takes over, polling offset %0d", offset);
+      mark = west_pushed;
+      waits_before = waits_seen;
+      push_pulse(scene, 1'b0);
+      push_pulse(scene, 1'b1);
+      push_pulse(scene, 1'b0);
+      push_pulse(scene, 1'b1);
+      // hf_ready low from the combined pulse's last west sample, so that it is still leaving when
+      // the next second pulse starts
+      wait_accepted(mark + 2 * PULSE_SAMPLES);
+      east_hold_low = 1'b1;
+      // Reads back to back, one every four edges, begin one edge later in each transmit
+      wait_accepted(mark + 3 * PULSE_SAMPLES - 40);
+      step(offset);
+      status_read_edges.delete();
+      status_read_values.delete();
+      status_polling_on = 1'b1;
+      wait_accepted(mark + 3 * PULSE_SAMPLES + 1);
+      start_edge = cycle;
+      step(20);
+      flow_checks++;
+      if (waits_seen == waits_before)
+        fail("test: the second pulse's bf_start did not find the combined pulse still leaving");
+      east_hold_low = 1'b0;
+      while (east_done_edge <= start_edge)
+        step(1);
+      done_edge = east_done_edge;
+      step(12);
+      status_polling_on = 1'b0;
+      $display("%s: polling offset %0d: bf_start at edge %0d, last east sample of the previous pulse at %0d, %0d STATUS reads",
+               test_name, offset, start_edge, done_edge, status_read_edges.size());
+      foreach (status_read_edges[index]) begin
+        longint after = status_read_edges[index] - done_edge;
+        if (after >= 0 && after < 8)
+          seen_after[after] = 1'b1;
+        if (status_read_edges[index] > start_edge && !status_read_values[index][1])
+          fail($sformatf("STATUS read at edge %0d (L + %0d) returned %08h while the second pulse of edge %0d waits",
+                         status_read_edges[index], after, status_read_values[index], start_edge));
+      end
+      wait_west_done();
+      wait_quiet();
+    end
+    stop_reading = 1'b1;
+    flow_checks++;
+    for (int after = 1; after <= 4; after++)
+      if (!seen_after[after])
+        fail($sformatf("test: no STATUS read landed at edge L + %0d after the last east sample", after));
   endtask
 
   // ---------------------------------------------------------------------------

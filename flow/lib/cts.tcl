@@ -341,11 +341,12 @@ legalize
 refresh_timing
 
 # Port budgets
-# The SDC's port delays count from the mean clock arrival once the tree is built.
+# The SDC's port delays count from the mean clock arrival once the tree is
+# built, at the register that it picks when it is read: after the estimate.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Repair
 repair_design

@@ -16,9 +16,6 @@ set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 read_views
 read_db $in_db
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 layer_settings
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -102,6 +99,11 @@ set stage_start [clock seconds]
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/eco_${round}_$corner.spef
 }
+# The SDC picks the port budgets' reference register from the clock arrivals
+# when it is read, so it is read after the parasitics, as sign-off reads it.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 
 # Netlist snapshot
 # Every net whose pins change or move is rerouted.

@@ -6,9 +6,6 @@ source flow/lib/routing.tcl
 set stage $::env(EXTRACT_STAGE)
 read_views
 read_db $::env(IN_DB)
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
 # Sign-off extracts with the kit's own OpenRCX rules and the technology LEF's
 # cut resistances, and scales the capacitance by 1.12 at the slow corner and
@@ -42,5 +39,10 @@ close $handle
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/${stage}_$corner.spef
 }
+# The SDC picks the port budgets' reference register from the clock arrivals
+# when it is read, so it is read after the parasitics, as sign-off reads it.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage $stage
 report_timing $stage

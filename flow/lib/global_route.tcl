@@ -12,9 +12,6 @@ set congestion_iterations [expr {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 read_views
 read_db $in_db
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 layer_settings
 set_dont_use $dont_use_cells
 
@@ -31,6 +28,11 @@ if {$overflow != 0} {
   fail "global route overflow of $overflow, see $reports_dir/route_congestion.rpt"
 }
 estimate_parasitics -global_routing
+# The SDC picks the port budgets' reference register from the clock arrivals
+# when it is read, so it is read on the global route's parasitics.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 report_timing route_global
 
 # Repair on global-route parasitics

@@ -67,10 +67,12 @@ set model_sdc $build_dir/func_model.sdc
 set handle [open $model_sdc w]
 puts $handle [join $lines \n]
 close $handle
+# The SDC picks the port budgets' reference register from the clock arrivals
+# when it is read, so it is read after the parasitics, as sign-off reads it.
+read_spef $spef
 set ::clock_tree_built 1
 read_constraints $model_sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
 
 # Model
 set model $views_dir/${flow_design}_$corner.lib
