@@ -53,19 +53,21 @@ proc served_channels {} {
 }
 
 # Moves every register whose centre lies outside its channel to the nearest
-# place a margin inside it, and returns the names of those moved.
-proc move_into_channels {served {only {}}} {
+# place a margin inside it, and returns the names of those moved. Each later
+# round of legalize goes a step deeper (scale), up to the channel's middle
+# rows.
+proc move_into_channels {served {only {}} {scale 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set site [[lindex [$block getRows] 0] getSite]
-  set margin_x [expr {round(30 * $dbu)}]
-  set margin_y [expr {8 * [$site getHeight]}]
   set moved {}
   dict for {name box} $served {
     if {[llength $only] && $name ni $only} {
       continue
     }
     lassign $box c0 c1 c2 c3
+    set margin_x [expr {min(round(30 * $scale * $dbu), ($c2 - $c0) / 2 - 2 * [$site getHeight])}]
+    set margin_y [expr {min(8 * $scale * [$site getHeight], ($c3 - $c1) / 2 - [$site getHeight])}]
     set x0 [expr {$c0 + $margin_x}]
     set y0 [expr {$c1 + $margin_y}]
     set x1 [expr {$c2 - $margin_x}]
@@ -106,6 +108,11 @@ proc channel_astray {served} {
 # after each legalization every register outside its channel goes back to a
 # place a margin inside it, every other cell is locked, and a second
 # legalization settles only the moved registers on the nearest free sites.
+# Where the channel is full for tens of microns, the nearest free site lies
+# outside it again (u_align_buffer.first_write_data[7] in release 1.3's first
+# build). Such a register is then set on a site inside the channel that no
+# fixed cell or other channel register covers, and held there while the
+# legalizer moves the ordinary cells out of its way.
 proc legalize {} {
   detailed_placement
   set served [served_channels]
@@ -116,6 +123,10 @@ proc legalize {} {
       return
     }
     puts "legalize: [llength $astray] registers pushed out of their channels: [lrange $astray 0 3]"
+    if {$round == 3} {
+      settle_in_channels $served $astray
+      continue
+    }
     move_into_channels $served $astray
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -131,4 +142,85 @@ proc legalize {} {
   }
   set astray [channel_astray $served]
   puts "legalize: [llength $astray] registers still outside their channels: [lrange $astray 0 3]"
+}
+
+# Sets each named register on the free site of its channel nearest to the
+# place a margin inside it, with every channel register locked, and
+# legalizes the other cells around them.
+proc settle_in_channels {served names} {
+  set block [ord::get_db_block]
+  move_into_channels $served $names
+  set held {}
+  dict for {name box} $served {
+    set inst [$block findInst $name]
+    if {$name ni $names && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  foreach name $names {
+    set inst [$block findInst $name]
+    lassign [dict get $served $name] c0 c1 c2 c3
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    lassign [$inst getLocation] want_x want_y
+    set obstacles {}
+    foreach other [$block getInsts] {
+      if {[$other getPlacementStatus] eq "PLACED" || [$other getName] in $names} {
+        continue
+      }
+      set bbox [$other getBBox]
+      if {[$bbox xMax] > $c0 && [$bbox xMin] < $c2 && [$bbox yMax] > $c1 && [$bbox yMin] < $c3} {
+        lappend obstacles [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+      }
+    }
+    set best {}
+    foreach row [$block getRows] {
+      lassign [$row getOrigin] row_x row_y
+      if {$row_y < $c1 || $row_y + $height > $c3} {
+        continue
+      }
+      set site [[$row getSite] getWidth]
+      set row_end [expr {$row_x + [$row getSiteCount] * $site}]
+      set low [expr {max($c0, $row_x)}]
+      set high [expr {min($c2, $row_end) - $width}]
+      set blocked {}
+      foreach box $obstacles {
+        lassign $box o0 o1 o2 o3
+        if {$o3 > $row_y && $o1 < $row_y + $height} {
+          lappend blocked [list $o0 $o2]
+        }
+      }
+      set start [expr {$row_x + int(ceil(double($low - $row_x) / $site)) * $site}]
+      for {set x $start} {$x <= $high} {incr x $site} {
+        set free 1
+        foreach span $blocked {
+          if {[lindex $span 1] > $x && [lindex $span 0] < $x + $width} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set cost [expr {abs($x - $want_x) + abs($row_y - $want_y)}]
+          if {![llength $best] || $cost < [lindex $best 0]} {
+            set best [list $cost $x $row_y [$row getOrient]]
+          }
+        }
+      }
+    }
+    if {![llength $best]} {
+      puts "legalize: no site in the channel of $name is free of fixed cells and channel registers"
+      continue
+    }
+    lassign $best cost x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+    puts "legalize: $name set at [expr {$x / 1000.0}] [expr {$y / 1000.0}] in its channel"
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
