@@ -127,7 +127,7 @@ A pulse is in progress from its ``bf_start`` sample to its 8,192nd sample. At ea
      - An orphan. Its samples are accepted and discarded. ORPHANS counts it.
    * - any
      - enable is 0
-     - Its samples are accepted and discarded. Nothing is counted.
+     - Its samples are accepted and discarded. Neither TRANSMITS nor ORPHANS counts it.
 
 Every accepted ``bf_start`` clears the stored first pulse, so a first pulse serves exactly one second pulse, and a second first pulse replaces an earlier one that was never used. A core reset clears it too.
 
@@ -152,9 +152,13 @@ The settings (SETTINGS register) are loaded at each first pulse's ``bf_start`` a
 Flow control
 ------------
 
-``bf_ready`` comes straight from a flip-flop. With ``hf_ready`` held high the block accepts one sample in every cycle, for any number of back-to-back transmits, and ``bf_ready`` stays high outside resets. The second-pulse buffer holds 512 samples. When the east edge is held off, the buffer fills and ``bf_ready`` falls, and it rises again once the east edge drains the buffer. A second pulse that will be combined also waits (``bf_ready`` falls after its ``bf_start`` sample) while the previous combined pulse has not completely left the east edge. First pulses and discarded pulses never wait for the east edge.
+``bf_ready`` comes straight from a flip-flop. With ``hf_ready`` held high the block accepts one sample in every cycle, for any number of back-to-back transmits, and ``bf_ready`` stays high outside resets.
 
-``hf_valid``, ``hf_data`` and ``hf_start`` come straight from flip-flops. Once a combined pulse has started on the east edge, and while the west edge delivers at full rate, the east edge offers one sample every cycle until the pulse ends. After the last second-pulse sample the rest of the pulse drains without waiting for further input. It can pause only while the last segment row's lags are computed, and every sample still meets the combine latency below. The issue rule gives the exact cycle at any rate.
+When the east edge is held off, a combined second pulse fills the second-pulse buffer and ``bf_ready`` falls. It falls only while that pulse continues at the west pins, and only once at least 128 R + 454 of its samples have been accepted, where R is the number of its segment rows that the east edge has completely accepted. It rises again as the east edge drains the buffer. Every sample accepted up to then goes into the buffer, so nothing of the pulse stays in the way of the next one. A ``bf_start`` offered while ``bf_ready`` is low for a full buffer is accepted at the next edge, and its pulse streams on.
+
+A second pulse that will be combined also waits (``bf_ready`` falls after its ``bf_start`` sample) while the previous combined pulse has not completely left the east edge. Its next sample can be accepted from edge max(L + 4, X + 3), where L accepts the previous pulse's last east sample and X the waiting ``bf_start``. First pulses and discarded pulses never wait for the east edge, except a pulse whose ``bf_start`` directly follows such a waiting ``bf_start``, which waits with it.
+
+``hf_valid``, ``hf_data`` and ``hf_start`` come straight from flip-flops and hold each sample until it is accepted. Once a combined pulse has started on the east edge, and while the west edge delivers at full rate, the east edge offers one sample every cycle until the pulse ends. After the last second-pulse sample the rest of the pulse drains without waiting for further input. It can pause only while the last segment row's lags are computed, and every sample still meets the combine latency below. The issue rule gives the exact cycle at any rate.
 
 Issue timing
 ~~~~~~~~~~~~
@@ -181,7 +185,7 @@ For the sample of line *l* at depth *d* in segment *s*, with I = floor(A / 16) f
 
 The second pulse is buffered in pairs of depths 2m and 2m + 1, so a sample waits for the whole pair that holds its tap at depth d + I + 3. It does so at phase 0 too, where that tap's weight is zero. Its first-pulse sample and its other taps are always in by then.
 
-The rule does not cover the first sample of a combined pulse. Nor does it cover a sample of a short second pulse whose last pair did not arrive complete, which is issued once the pulse has ended.
+The first sample of a combined pulse is offered at edge max(W + 225, R), where W accepts the pulse's second-pulse sample of line 0 at depth 1, and R is the latest edge that the table gives for the first sample of each of the four lines. A sample of a short second pulse whose last pair did not arrive complete is issued once the pulse has ended, at edge max(E + 1, R, X + 17) at the latest, where X accepts the ``bf_start`` that ends the pulse and R comes from the table's first two rows. Such a sample becomes issuable between X + 14 and X + 17, later the more lines hold a sample when the pulse ends.
 
 Latency
 -------
@@ -305,7 +309,7 @@ The registers sit on ``clk_axi``. Addresses are byte addresses of 32-bit words, 
    * - 0x00
      - ID
      - RO
-     - [31:16] 0x5750, [15:8] ``LAG_COUNT``, [7:0] revision 0x02
+     - [31:16] 0x5750, [15:8] ``LAG_COUNT``, [7:0] revision 0x03
      - 
    * - 0x04
      - SETTINGS
@@ -315,7 +319,7 @@ The registers sit on ``clk_axi``. Addresses are byte addresses of 32-bit words, 
    * - 0x08
      - STATUS
      - RO
-     - [0] a first pulse is stored, [1] a combined pulse is active (from its ``bf_start`` until its last east sample is accepted, or until it ends when it sends nothing east)
+     - [0] a first pulse is stored, [1] a combined pulse is active (from its ``bf_start`` until it has ended and every sample that it sends east has been accepted)
      - 0
    * - 0x0C
      - COUNTER_CLEAR
@@ -343,15 +347,37 @@ The registers sit on ``clk_axi``. Addresses are byte addresses of 32-bit words, 
      - [15:0] orphan second pulses, saturating at 0xFFFF
      - 0
 
-The revision in ID counts the block's metal-only changes, and a change made in the metal layers alone sets the next value. Releases 1.0 and 1.1 read revision 0x01 and wrap all four counters.
+The revision in ID tells software which release it runs on. Releases 1.0 and 1.1 read 0x01 and wrap all four counters, release 1.2 reads 0x02, and release 1.3 reads 0x03. The field can be changed in the metal layers alone.
 
 An event of TRANSMITS, FRAMING or ORPHANS belongs to the ``clk`` edge E that accepts its ``bf_start`` sample, and a WEAK event to the edge E after which ``dp_valid`` is high for a weak result. It is counted at the first ``clk_axi`` edge at or after edge E + 2. Two events of one counter can fall within one ``clk_axi`` cycle (two early starts on consecutive samples, for example), and both are counted at that edge unless the counter saturates. A read at a ``clk_axi`` edge sees the events counted at earlier edges.
 
 TRANSMITS and WEAK wrap from 0xFFFF to 0, and software takes their differences modulo 2^16. FRAMING and ORPHANS saturate. Once one of them reads 0xFFFF it stays there until it is cleared by COUNTER_CLEAR or ``rst_axi_n``, and the events that reach it meanwhile are lost. An event that would take it past 0xFFFF is lost as well. Two events counted at one edge at 0xFFFE therefore give 0xFFFF, and two at 0xFFFD give 0xFFFF exactly.
 
-A core reset loses no event whose edge E is at or before its edge A, and a weak result whose ``dp_valid`` would rise at edge A + 1 is neither sent nor counted. It clears no counter, and a saturated counter stays at 0xFFFF through it. While ``rst_axi_n`` is in effect inside the block (edges A + 2 to R + 1 of that reset), no event is counted, and the reset clears all four counters whether or not they are saturated.
+A core reset loses no TRANSMITS, FRAMING or ORPHANS event at or before its edge A + 1, and no WEAK event at or before its edge A. A weak result whose ``dp_valid`` would rise at edge A + 1 is neither sent nor counted. The core reset clears no counter, and a saturated counter stays at 0xFFFF through it. While ``rst_axi_n`` is in effect inside the block (edges A + 2 to R + 1 of that reset), no event is counted, and the reset clears all four counters whether or not they are saturated. It loses every TRANSMITS, FRAMING and ORPHANS event at or before its edge R + 1 and every WEAK event at or before R, and a WEAK event at R + 1 is counted.
 
-STATUS is meant for polling. Bit 0 follows the accepted samples within two ``clk`` cycles, and bit 1 follows the start and end of a combined pulse within four.
+STATUS is meant for polling. Bit 0 follows the accepted samples within two ``clk`` cycles. Bit 1 follows the start of a combined pulse and the acceptance of its last east sample within four, and an end with nothing (more) to send east within eight, because the block first writes out up to four held second-pulse samples. A change that STATUS follows within n cycles is seen by every read accepted n + 1 or more edges after the event's edge. The exact edges are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Event at edge
+     - Seen by reads accepted from
+   * - Bit 0 set or cleared
+     - the edge that accepts the sample that changes it
+     - two edges later
+   * - Bit 1 set by a combined ``bf_start`` that does not wait
+     - X, which accepts the ``bf_start``
+     - X + 3
+   * - Bit 1 set by a combined ``bf_start`` that waits for the previous pulse
+     - X
+     - X + 1
+   * - Bit 1 cleared after the last east sample
+     - L, which accepts that sample
+     - L + 2
+   * - Bit 1 cleared by an early start when nothing (more) is sent east
+     - X, which accepts the ending ``bf_start``
+     - X + 5 to X + 9 (one more edge for each line with a held sample)
 
 AXI channels
 ~~~~~~~~~~~~
@@ -400,7 +426,7 @@ Both resets are synchronized to ``clk`` inside the block, so each is asserted an
      - Everything above.
      - 
 
-Minimum length: each reset pin must be low for at least 4 rising edges of ``clk``. The synchronizer then sees it on at least two edges, the internal reset lasts at least two ``clk`` cycles, and every ``clk_axi`` register and handshake is cleared across at least one ``clk_axi`` edge. Every register of the block is cleared directly by the internal reset, so no pipeline needs clocks to drain.
+Minimum length: each reset pin must be low for at least 4 rising edges of ``clk``. The synchronizer then sees it on at least two edges, the internal reset lasts at least two ``clk`` cycles, and every ``clk_axi`` register and handshake is cleared across at least one ``clk_axi`` edge. The internal reset clears every valid flag, count, pointer, pulse state and handshake of the block directly, so no pipeline needs clocks to drain. The data registers behind them (held second-pulse samples, SRAM address and data registers, lag queue entries, tap window words, the interpolator's pipeline and east buffer entries) and the two stages of each reset synchronizer have no reset. Each data register is written before it is read.
 
 First transfer after a reset:
 

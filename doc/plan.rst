@@ -31,7 +31,7 @@ Units
      - Function
      - What sizes it
    * - ``stream_in``
-     - West capture into flops and a two-entry skid buffer, so ``bf_ready`` comes from a flop. Pulse position counter, pulse kind, framing outcomes, the stored-first-pulse flag, the settings snapshot and the events for the counters.
+     - West capture into flops and a two-entry skid buffer, so ``bf_ready`` comes from a flop. Pulse position counter, pulse kind, framing outcomes, the stored-first-pulse flag, the settings snapshot and the events for the counters. The west stop holds a combined second pulse to what the second-pulse buffer can take.
      - 
    * - ``pulse_store``
      - Eight ``sram_sp_512x32`` wrappers, ``u_store_l{0..3}_{even,odd}``. A word holds two consecutive depths of one line (depth 2m in bits 15:0, 2m+1 in bits 31:16). Word m lives in the even macro when m is even and in the odd one otherwise, at address m >> 1. A per-macro arbiter serves the window advance first, then the delay copy, then the shadow reload.
@@ -52,7 +52,7 @@ Units
      - Issue rule, the per-line tap windows, the summer and the east output buffer with credits. It contains the ``interpolator`` (``u_combiner_out/u_interpolator``).
      - Two banks of four words per line for the tap windows, nine output credits
    * - ``axi_regs``
-     - AXI4-Lite slave, the settings register, status and four counters on ``clk_axi``, fed by sticky event bits on ``clk``.
+     - AXI4-Lite slave, the settings register, status and four counters on ``clk_axi``, fed by a two-bit event tally per counter on ``clk``.
      - 
    * - wrappers
      - ``sram_sp_512x32``, ``sram_tp_256x32``, ``clock_gate``, ``clock_divider``, ``reset_sync``
@@ -160,7 +160,7 @@ Clocks, resets and test
      - port ``clk``, gate held open
      - 40 ns
 
-The chip's clock controller divides the core clock for its AXI master and gives us the phase on ``clk_axi_en``, high in each ``clk`` cycle that ends on a ``clk_axi`` edge. The enable drives the integrated clock gate in ``clock_divider``, so our ``clk_axi`` rises on exactly the edges of the master's clock and no reset of ours can move that phase. The two domains are timed together, with no synchronizers. Events cross from ``clk`` to ``clk_axi`` as sticky bits that are cleared on the ``clk`` edge that is also a ``clk_axi`` edge, and settings cross the other way as register outputs sampled at a pulse start.
+The chip's clock controller divides the core clock for its AXI master and gives us the phase on ``clk_axi_en``, high in each ``clk`` cycle that ends on a ``clk_axi`` edge. The enable drives the integrated clock gate in ``clock_divider``, so our ``clk_axi`` rises on exactly the edges of the master's clock and no reset of ours can move that phase. The two domains are timed together, with no synchronizers. Events cross from ``clk`` to ``clk_axi`` as a two-bit tally per counter, kept on ``clk``. At the ``clk`` edge that is also a ``clk_axi`` edge the counter adds the tally, and the tally starts again from that edge's own event, so two events within one ``clk_axi`` cycle (two early starts on consecutive samples) both count. Settings cross the other way as register outputs sampled at a pulse start.
 
 Both resets pass through a ``reset_sync`` of two flops on ``clk``, so each is asserted and released on a ``clk`` edge and every change it causes in the other domain lands on a timed edge. The synchronized resets drive the flops' asynchronous clears, timed as recovery and removal. ``rst_n`` clears the datapath and buffers and leaves the registers and counters. ``rst_axi_n`` returns the registers and counters to their reset values, and the datapath keeps the settings that it loaded at the start of the current transmit. The minimum reset length of 4 ``clk`` cycles and the first accepting cycle after each reset are given in interface.rst.
 
@@ -179,7 +179,7 @@ Timing budgets
    * - West, ``bf_*`` in and ``bf_ready`` out
      - 5.4 ns each way
      - 2.68 ns
-     - Capture flops and the ``bf_ready`` flop against the west pins, no logic on either path
+     - Capture flops on the inputs. ``bf_ready``'s next state takes this cycle's ``bf_valid``, ``bf_start`` and ``bf_second``, which decide whether a combined ``bf_start`` must wait and whether a ``bf_start`` lifts the west stop, so the path from those pins through a few gates to the ``bf_ready`` flop is the tightest of the block
    * - East, ``hf_*``
      - 3.75 ns each way
      - 4.33 ns
@@ -195,7 +195,7 @@ Timing budgets
    * - South, ``clk_axi_en``
      - 3.75 ns in
      - 4.33 ns
-     - The gate's enable and the sticky-bit clears
+     - The gate's enable and the event tallies' restart
 
 Port budgets count from the mean clock arrival at the registers, and the requirements set the insertion delay to at most 3.0 ns, which is the chip's balance point. Uncertainty is 0.25 ns for setup and 0.05 ns for hold, with a 5% derate on cells and nets, early and late. Timing holds at the slow corner (1.08 V, 125 C) and hold is also checked at the fast corner. The SRAMs' fast view is ``fast_1p32V_m55C`` and is paired with the cells' ``fast_1p32V_m40C``.
 
@@ -247,7 +247,7 @@ The eight single-port macros form two strips flush with the north and south core
 
 An 80 um channel is kept under each SP pin edge for the capture and address registers, which must sit close to the macro pins. The macros block Metal1 to Metal4 and Metal5 runs east-west, so no signal crosses a strip north-south. Only the centre channels and the ends of the strips connect the pins on the north and south edges to the middle band.
 
-During global placement the interpolator and combiner are held by a fence in the east band (x from 1,170.24 um to the core's east edge, y from 449.82 to 956.34 um on the base outline), sized for a density of 0.6, which stops them from spreading into the south register channel and detouring around ``u_align_first``. The fence is dissolved before legalization. After global placement every register on an SRAM pin is moved at least 30 um and four rows into the channel of the macro it serves. The placer's routability mode is off, because it inflated the band's cells by 28 to 39% (runs/005 to 008).
+During global placement the interpolator and combiner are held by a fence in the east band (x from 1,170.24 um to the core's east edge, y from 449.82 to 956.34 um on the base outline), sized for a density of 0.6, which stops them from spreading into the south register channel and detouring around ``u_align_first``. The fence is dissolved before legalization. After global placement every register on an SRAM pin is moved at least 30 um and eight rows into the channel of the macro it serves. Each later legalization puts back a register that it pushed out, and where the channel's rows are full for tens of microns it sets the register on a free site inside the channel and moves the ordinary cells around it (runs/032). The placer's routability mode is off, because it inflated the band's cells by 28 to 39% (runs/005 to 008).
 
 The middle band holds, west to east, the input stage against the ``bf_`` pins, the correlator at the centre, the estimator below the ``dp_`` channel, the register file above the south channel, and in the east the two two-port macros against the east core edge: the second-pulse store above (R0, pins down) and the first-pulse delay below (MX, pins up). The interpolator and combiner sit between them and against the ``hf_`` pins. The interpolator is the largest unit (about 12,000 cells by the plan's estimate), so it also spreads west of the two-port macros, as it must in the shrunk revision, where the gap between their pin edges is 398 um.
 
@@ -435,7 +435,7 @@ A change that uses a spare flop connects its clock pin to a leaf net of the righ
 Revision field
 ~~~~~~~~~~~~~~
 
-Bits 7:0 of the ID register come from ``revision_field`` (rtl/revision_field.sv), which gives each bit its own ``sg13g2_tiehi`` and ``sg13g2_tielo`` and wires the bit to the one that its ``REVISION`` parameter selects. Any of the 256 values can then be set by moving bits' wires from one cell of their pair to the other. Release 1.1 kept revision 0x01, since its function did not change, and each metal-only release takes the next value (0x02 for release 1.2). The floorplan check takes the expected revision as a parameter. Synthesis keeps both cells of every bit (``keep``), the floorplan stage makes all sixteen dont_touch before tie repair, which would otherwise give each load a tie of its own and drop the unused cells, and after global placement they are fixed in one row at the centre of the cells that read them, each bit's pair side by side. The floorplan check fails if any of the sixteen is missing, loose, apart from its partner or wired against the expected revision.
+Bits 7:0 of the ID register come from ``revision_field`` (rtl/revision_field.sv), which gives each bit its own ``sg13g2_tiehi`` and ``sg13g2_tielo`` and wires the bit to the one that its ``REVISION`` parameter selects. Any of the 256 values can then be set by moving bits' wires from one cell of their pair to the other. Release 1.1 kept revision 0x01, since its function did not change. Release 1.2 set 0x02 in the metal layers, and release 1.3, which rebuilds the base layers, sets 0x03 in the RTL. The floorplan check reads the expected revision from rtl/axi_regs.sv. Synthesis keeps both cells of every bit (``keep``), the floorplan stage makes all sixteen dont_touch before tie repair, which would otherwise give each load a tie of its own and drop the unused cells, and after global placement they are fixed in one row at the centre of the cells that read them, each bit's pair side by side. The floorplan check fails if any of the sixteen is missing, loose, apart from its partner or wired against the expected revision.
 
 Release 1.2 in metal
 --------------------
@@ -527,9 +527,9 @@ The near islands are chosen first, nearest to the registers and pins that they r
      - 135 to 274 and 238 to 377
      - 376 to 572 and 525 to 701
 
-The register file lies next to one island in the base (``spare_11``) and to none in the shrunk revision (doc/spares_*.rst), so three of the four islands in each revision are 230 to 700 um from what they read, against the 300 um that the island pitch was meant to give. Each rewired net's routed length and its slow-corner delay are listed in doc/metal_nets_wagtail.rst and doc/metal_nets_wagtail_shrink.rst (generated by eco/net_table.tcl). The longest are the ORPHANS counter bits to ``spare_07`` in the shrunk revision, up to about 700 um. They are timed inside ``clk_axi``, where they have several nanoseconds to spare. The clear is the one input with little time, and in a first trial, which took the clear to the far island, the AXI write to ``counter[15]`` missed setup by 0.380 ns in the base and 0.415 ns in the shrunk revision (runs/030). With the clear at the near island the same path has +0.381 ns in the base and +0.612 ns in the shrunk revision, and the worst path from the tally to a counter +1.215 ns in the base (run 030, slow corner). The two revisions' worst paths elsewhere are release 1.1's: +0.172 ns in the base and +0.013 ns in the shrunk revision, whose ``bf_valid`` to ``bf_ready`` path lost 0.7 ps to the moved neighbours.
+In release 1.1's layouts the register file lies next to one island in the base (``spare_11``) and to none in the shrunk revision (doc/spares_*.rst at commit 4bf30d7), so three of the four islands in each revision are 230 to 700 um from what they read, against the 300 um that the island pitch was meant to give. Each rewired net's routed length and its slow-corner delay are listed in doc/metal_nets_wagtail.rst and doc/metal_nets_wagtail_shrink.rst at commit 4bf30d7 (generated by eco/net_table.tcl). The longest are the ORPHANS counter bits to ``spare_07`` in the shrunk revision, up to about 700 um. They are timed inside ``clk_axi``, where they have several nanoseconds to spare. The clear is the one input with little time, and in a first trial, which took the clear to the far island, the AXI write to ``counter[15]`` missed setup by 0.380 ns in the base and 0.415 ns in the shrunk revision (runs/030). With the clear at the near island the same path has +0.381 ns in the base and +0.612 ns in the shrunk revision, and the worst path from the tally to a counter +1.215 ns in the base (run 030, slow corner). The two revisions' worst paths elsewhere are release 1.1's: +0.172 ns in the base and +0.013 ns in the shrunk revision, whose ``bf_valid`` to ``bf_ready`` path lost 0.7 ps to the moved neighbours.
 
-At the next release that rebuilds the base layers, the siting rule should give the register file islands of its own: at least two within 150 um of the counters, so that a fix of this size reaches both of them with short wires.
+The siting rule should give the register file islands of its own: at least two within 150 um of the counters, so that a fix of this size reaches both of them with short wires. Release 1.3 rebuilt the base layers without that change, since it adds nothing beyond its repairs, so the rule waits for the next release that rebuilds them.
 
 Routing, antennas and reroutes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,7 +541,17 @@ The detailed router also moves some neighbouring wires to clear its own spacing 
 Build from a clean checkout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL, constraints, design.json and every flow script that a stage reads are release 1.1's, as at commit 38cd4e0, so make rebuilds release 1.1's databases in build/wagtail and build/wagtail_shrink from a clean checkout, as run 028 did. The changed RTL, model and testbench are eco/release_1.2.patch, which ``make eco-sources`` applies to copies in build/eco_sources, and eco/design.json names those copies. ``make signoff`` builds release 1.1's layouts, runs the metal stage on each (``METAL=1`` with ``BUILD_DIR=build/REVISION_eco``), and signs off the changed revisions with signoff/wagtail_eco.toml and signoff/wagtail_shrink_eco.toml. The metal stage refuses to start unless release 1.1's final DEF matches the digest of run 028 (eco/release_1.1.sha256) and its placement matches the committed placement digest, so a flow that no longer rebuilds release 1.1 exactly stops there.
+Release 1.2 builds at commit 4bf30d7. There the RTL, constraints, design.json and every flow script that a stage reads are release 1.1's, as at commit 38cd4e0, so make rebuilds release 1.1's databases in build/wagtail and build/wagtail_shrink. The changed RTL, model and testbench are eco/release_1.2.patch, which ``make eco-sources`` applies to copies in build/eco_sources, and eco/design.json names those copies. ``make signoff`` builds release 1.1's layouts, runs the metal stage on each (``METAL=1`` with ``BUILD_DIR=build/REVISION_eco``), and signs off the changed revisions with signoff/wagtail_eco.toml and signoff/wagtail_shrink_eco.toml. The metal stage refuses to start unless release 1.1's final DEF matches the digest of run 028 (eco/release_1.1.sha256) and its placement matches the committed placement digest. The scripts, the patch and the two configurations stay in eco/ and signoff/, outside the build and CI of later releases.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's function and mends two faults at the ports (interface.rst, Flow control and Registers).
+
+- A combined second pulse whose east edge was held off could leave up to three accepted samples on the accepted-sample bus, waiting for room in the second-pulse buffer. A pulse that followed them, even a first pulse, then waited for the east edge too. ``stream_in`` now stops the west before a sample that the buffer could not take. The buffer takes the sample of index n (from 0) while n / 8 < 16 r + 57, r being the segment row being issued, and r only grows within a pulse. The flop ``second_room`` is set at each edge from the pulse's count of captured samples plus two, which is the index of the sample that the edge after next may accept, so the stop is exact at one sample per cycle and at most two samples early with gaps. It applies only while the pulse continues at the pins, so a ``bf_start`` always lifts it.
+- STATUS bit 1 read 0 for two reads while a combined ``bf_start`` waited for the previous pulse to leave. Bit 1 now also counts the start that ``stream_in`` holds (``start_waiting``).
+
+Both changes sit in the west edge's ``bf_ready`` logic, where the shrunk revision had +0.013 ns, and no spare island lies near it, so release 1.3 rebuilds the base layers of both revisions from the RTL rather than changing the metal. It uses the floorplans, spare siting and placement settings of release 1.1, so the register file still has no islands of its own and global placement still ends through the placer's divergence guard (design_review.rst, R6-4 and R6-5). The flow now reads the SDC after the parasitics wherever it times port budgets (the ECO rounds, their extraction reports, the repair after the tree and after global route, the insertion check, the timing models and the hand-off SDCs), because the SDC picks each budget's reference register from the clock arrivals when it is read. ``make check-sdc-reference`` holds each register that a hand-off SDC names to within 10 ps of each corner's mean arrival.
 
 RTL freeze
 ----------
@@ -550,7 +560,7 @@ The RTL was frozen at commit 41f39a2, with ``LAG_COUNT`` 7, and release 1.0 was 
 
 Release 1.1 makes one RTL change, for its metal-only changes: the revision field (rtl/revision_field.sv, commit ccfe382). The function does not change, and the ID register still reads revision 0x01. The change remaps the netlist (45,763 logic cells against 45,178, Count and sites above), so every figure of release 1.0 above is measured again on release 1.1's runs, and the shrunk revision's equivalence is proved against the new synthesized netlist. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with that reason. Coverage is part of CI from the freeze on.
 
-Release 1.2 changes the register file for the saturating counters and revision 0x02, as its release asks (Release 1.2 in metal above). rtl/ keeps release 1.1's RTL, so that make builds release 1.1's databases again, and the change is eco/release_1.2.patch, which make applies to copies in build/eco_sources together with the model's and the testbench's changes. CI runs the function checks on those copies.
+Release 1.2 changes the register file for the saturating counters and revision 0x02, as its release asks (Release 1.2 in metal above), through eco/release_1.2.patch. Release 1.3 applies that patch to rtl/, model/ and tb/ and then makes two repairs, each with a testbench case that fails without it (Release 1.3 below).
 
 Verification
 ------------

@@ -424,3 +424,14 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 0
      - base 928,742; shrunk 926,402 (unchanged cells)
      - base 48.3%; shrunk 55.3%
+   * - `032 <032-release-1.3-stopped.rst>`_ first release run of release 1.3, clean clone
+     - 2026-12-27
+     - 4c15399
+     - base in detailed route, shrunk routed; stopped when CI's floorplan check found ``first_write_data[7]`` outside its channel, as the base's placement had it too
+     - base -0.08 global route; shrunk +0.03 global route (flow's)
+     - base -0.21; shrunk 0.00 (flow's)
+     - base -0.01; shrunk +0.06 (flow's)
+     - 0
+     - 
+     - 
+     - 
