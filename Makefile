@@ -132,7 +132,9 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco.stamp
 	$(call run,6_eco_2_extract,$(call ECO_SPEF,eco_2),env IN_DB=$(BUILD_DIR)/6_eco_1.odb EXTRACT_STAGE=eco_2 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
 	$(call run,6_eco_2,$(BUILD_DIR)/6_eco_2.odb,env ECO_ROUND=2 IN_DB=$(BUILD_DIR)/6_eco_1.odb OUT_DB=$(BUILD_DIR)/6_eco_2.odb $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
 	$(call run,6_eco_3_extract,$(call ECO_SPEF,eco_3),env IN_DB=$(BUILD_DIR)/6_eco_2.odb EXTRACT_STAGE=eco_3 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
-	$(call run,6_eco_3,$@.new $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc,env ECO_ROUND=3 IN_DB=$(BUILD_DIR)/6_eco_2.odb OUT_DB=$@.new FINAL_VIEWS=1 $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
+	$(call run,6_eco_3,$(BUILD_DIR)/6_eco_3.odb,env ECO_ROUND=3 IN_DB=$(BUILD_DIR)/6_eco_2.odb OUT_DB=$(BUILD_DIR)/6_eco_3.odb $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
+	$(call run,6_eco_4_extract,$(call ECO_SPEF,eco_4),env IN_DB=$(BUILD_DIR)/6_eco_3.odb EXTRACT_STAGE=eco_4 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
+	$(call run,6_eco_4,$@.new $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc,env ECO_ROUND=4 IN_DB=$(BUILD_DIR)/6_eco_3.odb OUT_DB=$@.new FINAL_VIEWS=1 $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
 	$(call run,6_final_extract,$(call ECO_SPEF,final) $(BUILD_DIR)/final_typ.spef,env IN_DB=$@.new EXTRACT_STAGE=final $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
 	@mv $@.new $@
 	@cp $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/6_final.spef

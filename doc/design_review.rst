@@ -1,7 +1,7 @@
 Wagtail-PIC design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan against the requirements added DR-28 to DR-32. A review of the first routed results against the requirements added R3-1 to R3-5, and a review of the shrunk revision's plan by concrete cases, by a reviewer who had only the requirements and the plan, added DR-33 to DR-40. A review of release 1.0 added R4-1 to R4-6, and a review of the plan for spare cells and metal-only changes by concrete cases, by a reviewer who had only the requirements, the specification and the plan, added R5-1 to R5-18. A review of release 1.1 added R6-1 to R6-5, and a review of release 1.2's plan by concrete cases, by a reviewer who had only the requirements, the specification and the plan, added R7-1 to R7-17. Every finding below was folded into the plan (plan.rst) and the specification (interface.rst), except R6-3 and R6-5, which change the base layers and stay open for the next release that rebuilds them. The last column names the testbench run (``+test=NAME``), script or flow run that covers the finding.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan against the requirements added DR-28 to DR-32. A review of the first routed results against the requirements added R3-1 to R3-5, and a review of the shrunk revision's plan by concrete cases, by a reviewer who had only the requirements and the plan, added DR-33 to DR-40. A review of release 1.0 added R4-1 to R4-6, and a review of the plan for spare cells and metal-only changes by concrete cases, by a reviewer who had only the requirements, the specification and the plan, added R5-1 to R5-18. A review of release 1.1 added R6-1 to R6-5, and a review of release 1.2's plan by concrete cases, by a reviewer who had only the requirements, the specification and the plan, added R7-1 to R7-17. R8-1 to R8-10 are the faults that release 1.3 mends and what its work found. Every finding below was folded into the plan (plan.rst) and the specification (interface.rst). R6-4, R6-5, R8-5, R8-7, R8-9 and R8-10 stay open, and so does the logic depth that R6-3 names. The last column names the testbench run (``+test=NAME``), script or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-4
      - high
      - Both resets were asserted asynchronously. ``rst_axi_n`` alone changed the threshold while core flops captured it, and ``rst_n`` alone cleared a status counter while an AXI read captured it.
-     - Both resets are asserted and released on ``clk`` edges through ``reset_sync``. Counters live in the register file and count sticky event bits. The datapath loads its settings at each transmit's start.
+     - Both resets are asserted and released on ``clk`` edges through ``reset_sync``. Counters live in the register file and add a two-bit event tally kept on ``clk``. The datapath loads its settings at each transmit's start.
      - ``resets`` (each reset alone in each cycle of a setting and a status transfer, at 4 cycles)
    * - DR-5
      - high
@@ -175,7 +175,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R3-1
      - high
      - The routed result could not be rebuilt by make. Run 015's ECO rounds ran by hand in another build folder and were copied in.
-     - ``make eco`` runs all three rounds from 5_route.odb in the build folder, and ``make signoff`` builds both revisions from RTL to GDS in one command.
+     - ``make eco`` runs all four rounds from 5_route.odb in the build folder, and ``make signoff`` builds both revisions from RTL to GDS in one command.
      - run 016 (one ``make signoff`` from a clean clone) and the release run
    * - R3-2
      - medium
@@ -370,13 +370,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R6-3
      - medium, open
      - The shrunk revision's ``bf_valid`` to ``bf_ready`` path had +0.014 ns at sign-off and -0.128 ns in the flow's own timing. The flow reads the SDC before the parasitics, so the input budgets' reference register is picked on unloaded clock wires and lands 135 ps late. The path holds seven gates of this cycle's ``bf_valid``.
-     - Open for the next base-layer release: read the parasitics before the SDC in the flow's timing sessions, and give ``bf_ready`` registered state alone. Release 1.2 keeps release 1.1's base layers, so neither can change now.
+     - Release 1.3 reads the parasitics before the SDC in every timing session of the flow and of its views (R8-3). ``bf_ready`` still takes this cycle's west inputs, which release 1.3's west stop needs too, so the path stays the tightest of the block.
      - runs/029-port-reference.rst
    * - R6-4
      - medium
      - The register file, where a late fix is likeliest, is near one island in the base and none in the shrunk revision.
      - Release 1.2 measured the cost: three of each revision's four islands are 230 to 700 um from what they read, the clear had to move to the near island to meet setup, and long nets needed antenna mends. The plan asks the next base-layer release for two islands within 150 um of the counters.
-     - plan.rst, Release 1.2 in metal; doc/metal_nets_*.rst; runs/030
+     - plan.rst, Release 1.2 in metal; doc/metal_nets_*.rst at commit 4bf30d7; runs/030
    * - R6-5
      - medium, open
      - Every global placement ends through the placer's divergence guard, or by moving its second timing-driven step (runs/025, flow/wagtail_shrink/setup.tcl), which is fragile for the next base-layer release.
@@ -411,7 +411,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - The reach from the counters to the islands is up to 700 um, the far-to-near wire was not listed, and the counter outputs gain load against the fanout limit of 8.
      - Every rewired net, the far-to-near wire included, is listed with length, sinks and slow-corner delay. A fanout of 9 in the first trials moved the clear off its inverter and the mends to one input each.
-     - doc/metal_nets_*.rst; sign-off ``electrical``
+     - doc/metal_nets_*.rst at commit 4bf30d7; sign-off ``electrical``
    * - R7-7
      - medium
      - Each island has few mends, extra gate area may not be enough, and a mend in an island does not sit on an adder pin's segment.
@@ -451,7 +451,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - The count of rewired nets did not add up.
      - The net tables list every rewired net as the script reports it.
-     - doc/metal_nets_*.rst
+     - doc/metal_nets_*.rst at commit 4bf30d7
    * - R7-15
      - medium
      - The revision-field text still said revision 0x01, and the floorplan check fixed 0x01.
@@ -467,3 +467,53 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Neighbouring wires that the router moves can take margin from tight paths.
      - Sign-off times every path of the changed layout, and a goal bounds the rerouted nets. In the trial two moved neighbours pushed one net in each revision over 300 fF, so a second round routes every net over a limit again with double spacing.
      - eco/metal_drive.tcl; sign-off ``electrical`` (runs/030)
+   * - R8-1
+     - high
+     - A combined second pulse held off at the east edge accepted up to three samples past the second-pulse buffer's limit. They waited on the accepted-sample bus, and a first, orphan or discarded pulse that followed waited behind them for the east edge (cut after 1,481 or 1,482 of 1,483 samples).
+     - ``stream_in`` stops the west before a sample that the buffer cannot take, only while the pulse continues at the pins, so a ``bf_start`` is accepted at the next edge. interface.rst gives the point in port terms (128 R + 454).
+     - ``backpressure`` (cuts from three before to two after the stop point, with first, orphan and discarded pulses after them; fails on release 1.2's RTL)
+   * - R8-2
+     - medium
+     - STATUS bit 1 read 0 at edges L + 2 and L + 3 while a combined ``bf_start`` waited for the previous pulse to leave the east edge.
+     - Bit 1 also counts the start that ``stream_in`` holds.
+     - ``registers`` (STATUS polled through four hand-overs, one edge apart; fails on release 1.2's RTL at L + 2 and L + 3)
+   * - R8-3
+     - high
+     - The hand-off func.sdc counted its port budgets from a register 141.5 ps off the mean clock arrival (run 029), because flow/lib/mode_sdc.tcl read the SDC before any parasitics. The timing models, the ECO rounds and their extraction reports, the tree and global-route repairs and the insertion check read it the same way.
+     - Each reads the SDC after its parasitics. ``make check-sdc-reference`` measures every reference register of both hand-off SDCs against each corner's mean arrival, in a session a corner as sign-off times them, and fails above 10 ps.
+     - ``check-sdc-reference``, ``check-sdc-reference-fails`` (runs/033)
+   * - R8-4
+     - medium
+     - README.rst named 3627b4b as release 1.2's build, but run 031 at that commit failed three own steps, which passed only on a second try at 2a10c37 on the same build.
+     - The README says that release 1.2 has no clean release run in which every step passed, and names release 1.3 as signed off only once one clean ``make signoff`` at its release commit passes every step. Run 033 was such a run, and its base failed sign-off (R8-10).
+     - README.rst, Building a release; runs/032 and runs/033
+   * - R8-5
+     - medium, open
+     - A pulse whose ``bf_start`` directly follows a combined ``bf_start`` that waits for the previous pulse (a second pulse of one sample) waits with it for the east edge, because the held start stays on the accepted-sample bus. Found by reading the RTL while mending R8-1.
+     - interface.rst, Flow control, states it. Mending it would take the held start off the bus, which is more than release 1.3's repairs.
+     - not tested
+   * - R8-6
+     - low
+     - With gaps in the input the west stop counts the next two samples as if they came, so it can stop up to two samples early.
+     - interface.rst gives the bound in port terms, 128 R + 454, which the backpressure run checks at the stop. At one sample per cycle the stop is exact.
+     - ``backpressure`` (stop point 1,480 with R = 8)
+   * - R8-7
+     - low, open
+     - Sign-off's mutant run on release 1.3's RTL leaves survivors 4, 20, 25 and 31 (all modules) and 109 and 110 (control), in align_buffer, lag_window, pulse_store, correlator and combiner_out. None lies in the logic that release 1.3 changed.
+     - Each needs a sharper test. Mutant 25 is the line 3 store enable that ``check-sram-access`` catches (runs/024). The others are not yet covered.
+     - ``mutants`` (26 of 30 and 18 of 20 required, both passed)
+   * - R8-8
+     - note
+     - Release 1.3 rebuilds the base layers but keeps release 1.1's floorplans, spare siting and placement settings, since it adds no other work.
+     - R6-4 (islands for the register file) and R6-5 (placement ends through the divergence guard) stay open.
+     - plan.rst, Release 1.3
+   * - R8-9
+     - low, open
+     - With the west stop no item reaches the skid buffer any more: a second-pulse sample never waits on the bus, and ``bf_ready`` falls at the edge that accepts a combined ``bf_start`` that must wait. Sign-off's coverage reports the two pushes of rtl/stream_in.sv as never reached (99.6% of lines, 99.2% of branches).
+     - The buffer stays as it is in release 1.3, which changes the west logic no further than its repairs need. It can be removed when the west edge is next reworked.
+     - ``coverage`` (rtl/stream_in.sv, the skid pushes)
+   * - R8-10
+     - high, open
+     - Run 033's base missed hold by 0.139 ns at the slow corner on one SRAM input, from ``u_pulse_store.u_store_l3_even.write_data[4]`` to ``A_DIN[4]`` of ``u_store_l3_odd``. ECO round 3 put an ``sg13g2_buf_8`` beside the register for a limit that round 2's reroute had broken, and its hold repair then read the path at +0.055 ns, because the buffer's new net had no parasitics until it was routed.
+     - A fourth ECO round repairs hold alone on round 3's extracted layout. On a copy of run 033's base it added one hold buffer and rerouted six nets, and sign-off's timing then passed (runs/033). A clean release run with the fourth round has not been made.
+     - runs/033; signoff/pending

@@ -184,6 +184,13 @@ Views
 
 The committed LEF, Liberty models and placement digest in views/REVISION/ are release 1.2's, and each changed revision's configuration holds them with ``[[rebuilt]]`` rows. The LEF and the placement digest are byte for byte release 1.1's, since no pin, obstruction or cell moved, and the Liberty models differ in the timing of the paths that the change touched. Release 1.1's views are in the repository at commit 61d2289.
 
+Release 1.3
+-----------
+
+The repository's RTL, flow and specification are release 1.3's, which keeps release 1.2's function and mends two faults at the ports (README.rst lists them, interface.rst gives the rules). It rebuilds the base layers of both revisions and reads revision 0x03. Release 1.3 is not signed off yet (README.rst, Status), so the views, tables and figures in this document remain release 1.2's, which are built at commit 4bf30d7.
+
+Release 1.2's hand-off func.sdc counts the port budgets from a register that its flow picked before any parasitics were read: in the shrunk revision it arrives 141.5 ps after the mean clock arrival from which sign-off counts (runs/029), so every ``clk`` output budget in it is that much looser than the specification's, and every ``clk`` input's hold too. Release 1.3's flow writes the hand-off SDCs after the final SPEF of the slow and the fast corner is read, and ``make check-sdc-reference`` fails when a named register lies more than 10 ps from any corner's mean. In release 1.3's release run (run 033) the registers lay within 2.9 ps of the mean in both revisions, modes and corners.
+
 Figures
 -------
 

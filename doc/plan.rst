@@ -338,9 +338,9 @@ Routing and ECO
 
 Global routing and its repair form one stage (5_1_grt.odb), and detailed routing with antenna repair and fill another (5_route.odb). Port nets keep the default routing rule, because the tree builder's double spacing on the ``clk`` root cannot leave a pin that stands one track from its neighbours.
 
-The last repairs run as an ECO stage on the routed database (flow/lib/eco.tcl), in three rounds. Each round's parasitics are extracted the way sign-off extracts them: the kit's OpenRCX rules, the technology LEF's cut resistances, and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The platform's own rules read 0.36 ns more setup slack than sign-off did in run 012, while this extraction gives sign-off's figure.
+The last repairs run as an ECO stage on the routed database (flow/lib/eco.tcl), in four rounds. Each round's parasitics are extracted the way sign-off extracts them: the kit's OpenRCX rules, the technology LEF's cut resistances, and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The platform's own rules read 0.36 ns more setup slack than sign-off did in run 012, while this extraction gives sign-off's figure.
 
-The first round splits every clock driver with more than 8 loads and runs the resizer's design, setup and hold repairs. A net that the resizer adds has no parasitics until it is routed, because the SPEF cannot be mixed with the router's estimates, so the first round's new buffers can end up on long wires that it never saw. The second round, on a fresh extraction, therefore resizes cells for setup and buffers only what still breaks a slew or capacitance limit, with ``sg13g2_buf_4`` as the smallest buffer. The resizer takes delay cells for buffers too, so the second round bars them as well: in run 026 it split the shrunk revision's reset fan-out with an ``sg13g2_dlygate4sd3_1``, which drove 0.255 pF of routed wire and left recovery at -1.080 ns (runs/027). Sizing cannot mend a gate that has no larger size and drives a long wire, so before it the second round puts an ``sg13g2_buf_4`` beside the driver of every combinational stage slower than 0.5 ns on the worst path to each endpoint that fails setup. The buffer then drives the whole wire, and the next extraction times it. A driver that still breaks one then gets an ``sg13g2_buf_8`` beside it (the flow finds a register's pin under its escaped bus brackets, and stops on a reported pin that it cannot find; before run 027 such pins were passed over, which left a capture register at 368 fF against 300), and an input port net that drives a hold delay cell more than 100 um from its pin gets a port buffer in front of that cell. The south pins sit at the end of a 190 um gap without rows, and a delay cell's small input gate at the end of that much Metal2 breaks the antenna ratio. The third round buffers the drivers of what the second round's reroute put over a limit, as the second does, and otherwise repairs only hold, which the second round's driver buffers can take from a path into an SRAM input. Each round reroutes every net whose pins changed or moved. Before its repairs, each round also puts a buffer beside every clock pin whose slew at the slow corner is over 100 ps. Legalization after the tree can leave a register on the far side of a macro from its clock buffer, and in run 016 one such pin read 186 ps at the typical corner against sign-off's 150 ps.
+The first round splits every clock driver with more than 8 loads and runs the resizer's design, setup and hold repairs. A net that the resizer adds has no parasitics until it is routed, because the SPEF cannot be mixed with the router's estimates, so the first round's new buffers can end up on long wires that it never saw. The second round, on a fresh extraction, therefore resizes cells for setup and buffers only what still breaks a slew or capacitance limit, with ``sg13g2_buf_4`` as the smallest buffer. The resizer takes delay cells for buffers too, so the second round bars them as well: in run 026 it split the shrunk revision's reset fan-out with an ``sg13g2_dlygate4sd3_1``, which drove 0.255 pF of routed wire and left recovery at -1.080 ns (runs/027). Sizing cannot mend a gate that has no larger size and drives a long wire, so before it the second round puts an ``sg13g2_buf_4`` beside the driver of every combinational stage slower than 0.5 ns on the worst path to each endpoint that fails setup. The buffer then drives the whole wire, and the next extraction times it. A driver that still breaks one then gets an ``sg13g2_buf_8`` beside it (the flow finds a register's pin under its escaped bus brackets, and stops on a reported pin that it cannot find; before run 027 such pins were passed over, which left a capture register at 368 fF against 300), and an input port net that drives a hold delay cell more than 100 um from its pin gets a port buffer in front of that cell. The south pins sit at the end of a 190 um gap without rows, and a delay cell's small input gate at the end of that much Metal2 breaks the antenna ratio. The third round buffers the drivers of what the second round's reroute put over a limit, as the second does, and otherwise repairs only hold, which the second round's driver buffers can take from a path into an SRAM input. A fourth round repairs hold alone on the third round's extracted layout, because a driver buffer of the third round has no parasitics on its new net until that is routed, and so the third round's own hold repair cannot judge its path (run 033). Each round reroutes every net whose pins changed or moved. Before its repairs, each round also puts a buffer beside every clock pin whose slew at the slow corner is over 100 ps. Legalization after the tree can leave a register on the far side of a macro from its clock buffer, and in run 016 one such pin read 186 ps at the typical corner against sign-off's 150 ps.
 
 Every stage runs through flow/stage.sh, which removes the stage's outputs first and fails the stage when the tool fails or leaves an output unwritten, so a tool that exits early cannot pass on an older database. The insertion check and the timing models read the ECO stage's own SPEF, whose recorded database hash must match.
 
@@ -551,7 +551,7 @@ Release 1.3 keeps release 1.2's function and mends two faults at the ports (inte
 - A combined second pulse whose east edge was held off could leave up to three accepted samples on the accepted-sample bus, waiting for room in the second-pulse buffer. A pulse that followed them, even a first pulse, then waited for the east edge too. ``stream_in`` now stops the west before a sample that the buffer could not take. The buffer takes the sample of index n (from 0) while n / 8 < 16 r + 57, r being the segment row being issued, and r only grows within a pulse. The flop ``second_room`` is set at each edge from the pulse's count of captured samples plus two, which is the index of the sample that the edge after next may accept, so the stop is exact at one sample per cycle and at most two samples early with gaps. It applies only while the pulse continues at the pins, so a ``bf_start`` always lifts it.
 - STATUS bit 1 read 0 for two reads while a combined ``bf_start`` waited for the previous pulse to leave. Bit 1 now also counts the start that ``stream_in`` holds (``start_waiting``).
 
-Both changes sit in the west edge's ``bf_ready`` logic, where the shrunk revision had +0.013 ns, and no spare island lies near it, so release 1.3 rebuilds the base layers of both revisions from the RTL rather than changing the metal. It uses the floorplans, spare siting and placement settings of release 1.1, so the register file still has no islands of its own and global placement still ends through the placer's divergence guard (design_review.rst, R6-4 and R6-5). The flow now reads the SDC after the parasitics wherever it times port budgets (the ECO rounds, their extraction reports, the repair after the tree and after global route, the insertion check, the timing models and the hand-off SDCs), because the SDC picks each budget's reference register from the clock arrivals when it is read. ``make check-sdc-reference`` holds each register that a hand-off SDC names to within 10 ps of each corner's mean arrival.
+Both changes sit in the west edge's ``bf_ready`` logic, where the shrunk revision had +0.013 ns, and no spare island lies near it, so release 1.3 rebuilds the base layers of both revisions from the RTL rather than changing the metal. Run 033, its release run, signed off the shrunk revision, and the base missed hold at one SRAM input that the third ECO round's driver buffer had sped up, so the ECO stage gains the fourth round described in Routing and ECO. It uses the floorplans, spare siting and placement settings of release 1.1, so the register file still has no islands of its own and global placement still ends through the placer's divergence guard (design_review.rst, R6-4 and R6-5). The flow now reads the SDC after the parasitics wherever it times port budgets (the ECO rounds, their extraction reports, the repair after the tree and after global route, the insertion check, the timing models and the hand-off SDCs), because the SDC picks each budget's reference register from the clock arrivals when it is read. ``make check-sdc-reference`` holds each register that a hand-off SDC names to within 10 ps of each corner's mean arrival.
 
 RTL freeze
 ----------

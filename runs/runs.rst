@@ -435,3 +435,14 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 
      - 
      - 
+   * - `033 <033-release-1.3.rst>`_ release run of release 1.3, clean clone
+     - 2026-12-27
+     - b66da63
+     - both to GDS, own checks and views passed; recording sign-off: base fails hold at one SRAM input (-0.139 ns), shrunk's timing passes; fourth ECO round tried on a copy of the base: slack and electrical pass
+     - base +0.17, shrunk +0.16 (flow's, final extraction); trial +0.172 (sign-off)
+     - 0.000
+     - base -0.139 (sign-off); trial +0.055 (sign-off)
+     - 0
+     - 0
+     - 
+     - base 48.3%; shrunk 55.4%

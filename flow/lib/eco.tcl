@@ -1,6 +1,6 @@
 # ECO round: repairs on the routed database, timed as sign-off times it
-# The stage runs three rounds, each on parasitics extracted afresh: the
-# second sizes what the first left, and the third mends hold.
+# The stage runs four rounds, each on parasitics extracted afresh: the
+# second sizes what the first left, and the third and fourth mend hold.
 
 source flow/lib/common.tcl
 source $design_dir/clock.tcl
@@ -294,6 +294,13 @@ if {$round == 2} {
 if {$round == 3} {
   buffer_electrical_drivers eco_drive_3
 }
+
+# Round 4 repairs hold alone, on round 3's routed and extracted layout. A
+# driver buffer of round 3 has no parasitics on its new net until it is
+# routed, so round 3's hold repair cannot judge its path: in run 033 the
+# buffer on u_pulse_store.u_store_l3_even.write_data[4] sped the data into
+# u_store_l3_odd's A_DIN[4] and left its SRAM hold at -0.139 ns at the slow
+# corner, while round 3 read +0.055 ns.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 report_timing eco_${round}_repair
 legalize

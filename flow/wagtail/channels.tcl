@@ -53,9 +53,9 @@ proc served_channels {} {
 }
 
 # Moves every register whose centre lies outside its channel to the nearest
-# place a margin inside it, and returns the names of those moved. Each later
-# round of legalize goes a step deeper (scale), up to the channel's middle
-# rows.
+# place a margin inside it, and returns the names of those moved. The margin
+# is 30 um and eight rows times scale, at most the channel's middle, and
+# every caller keeps the scale of 1.
 proc move_into_channels {served {only {}} {scale 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
