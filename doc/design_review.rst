@@ -515,5 +515,5 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R8-10
      - high, open
      - Run 033's base missed hold by 0.139 ns at the slow corner on one SRAM input, from ``u_pulse_store.u_store_l3_even.write_data[4]`` to ``A_DIN[4]`` of ``u_store_l3_odd``. ECO round 3 put an ``sg13g2_buf_8`` beside the register for a limit that round 2's reroute had broken, and its hold repair then read the path at +0.055 ns, because the buffer's new net had no parasitics until it was routed.
-     - A fourth ECO round repairs hold alone on round 3's extracted layout. On a copy of run 033's base it added one hold buffer and rerouted six nets, and sign-off's timing then passed (runs/033). A clean release run with the fourth round has not been made.
+     - A fourth ECO round repairs hold alone on round 3's extracted layout. On a copy of run 033's base it added one hold buffer and rerouted six nets, and sign-off's timing, electrical, antenna, routing and LVS checks then passed (runs/033). A clean release run with the fourth round has not been made.
      - runs/033; signoff/pending

@@ -30,7 +30,7 @@ Every own step of both revisions passed in this run: the shift and reset checks 
 Sign-off
 --------
 
-The recording sign-off of the shrunk revision passed its timing (``slack`` 39 of 39), and the base's failed one item in six sessions::
+The base's recording sign-off ended ``SIGNOFF FAIL wagtail (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record``. Every other group passed, DRC and LVS with no waiver, with setup +0.172 ns at the slow corner (``func``; +1.436 and +1.893 ns at typical and fast, ``shift`` +3.791 ns), 69.0 mW and 0.105% of IR drop, and mutants 26 of 30 and 18 of 20 in control. The shrunk revision's recording run gave ``SIGNOFF PASS wagtail_shrink: 30 passed; not applicable: rebuilt, levels, faults, record``, with setup +0.160 ns at the slow corner (``func``; +1.239 and +1.774 ns at typical and fast, ``shift`` +3.032 ns), hold +0.0526 ns, 69.1 mW and 0.145% of IR drop. Release 1.2's shrunk revision had +0.013 ns, on the ``bf_valid`` to ``bf_ready`` path that the flow had timed from a reference register 141.5 ps late. The base failed one item in six sessions::
 
    FAIL  slack        33 of 39 items passed, 641 s
            fail hold/func/slow_1p08V_125C: -0.13926 ns (at least 0), u_pulse_store.u_store_l3_even.write_data[4]$_DFFE_PN0P_/Q to u_pulse_store.u_store_l3_odd.u_macro/A_DIN[4]; 1 of 14300 endpoints miss,
@@ -60,9 +60,9 @@ The ECO stage gains a fourth round, which repairs hold alone on the third round'
    PASS  slack        39 of 39 items passed, 170 s
    figures: period_ns=8.333 setup_slack_ns=0.17178 hold_slack_ns=0.054833
 
-Routing, antennas, DRC, LVS and the rest were not run on the copy, and no clean release run has been made with the fourth round.
+On the same copy, with its GDS written by flow/lib/gds.py, ``--only routing,antenna,lvs,drc`` passed ``antenna`` (1 of 1), ``routing`` (6 of 6) and ``lvs`` (11 of 11). Its DRC had not ended when the session ended. The rest of sign-off was not run on the copy, and no clean release run has been made with the fourth round.
 
 Not done
 --------
 
-The recording runs of both revisions and the ``--release`` runs were still running when this record was written, and the session ended before they did, so their full verdicts, runs/signoff.csv and the views of this run are not committed. Release 1.3 is not signed off, and signoff/pending lists the base's hold miss.
+Both ``--release`` runs were still running when this record was written, and the session ended before they did, so their verdicts are not recorded. The base's would fail on the same hold miss. The recording runs rewrote runs/signoff.csv in run 033's clone, and neither that record nor this run's views are committed, since release 1.3 is not signed off. Release 1.3 is not signed off, and signoff/pending lists the base's hold miss.

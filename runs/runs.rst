@@ -438,10 +438,10 @@ Each run that decided something, with its record. Timing is setup at the slow co
    * - `033 <033-release-1.3.rst>`_ release run of release 1.3, clean clone
      - 2026-12-27
      - b66da63
-     - both to GDS, own checks and views passed; recording sign-off: base fails hold at one SRAM input (-0.139 ns), shrunk's timing passes; fourth ECO round tried on a copy of the base: slack and electrical pass
-     - base +0.17, shrunk +0.16 (flow's, final extraction); trial +0.172 (sign-off)
+     - both to GDS, own checks and views passed; recording sign-off: base SIGNOFF FAIL (hold -0.139 ns at one SRAM input), shrunk SIGNOFF PASS; fourth ECO round tried on a copy of the base: slack, electrical, antenna, routing and LVS pass
+     - base +0.172, shrunk +0.160 (sign-off); trial +0.172
      - 0.000
-     - base -0.139 (sign-off); trial +0.055 (sign-off)
+     - base -0.139, shrunk +0.0526 (sign-off); trial +0.0548
      - 0
      - 0
      - 
