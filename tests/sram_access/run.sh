@@ -91,15 +91,16 @@ fi
 built=$(date +%s)
 
 # Runs
-# Each run may take ten times design.json's time for all runs together, since the check's
-# bookkeeping slows the bench down.
+# Each run may take twenty times design.json's time for all runs together, since the check's
+# bookkeeping slows the bench down. The counters run, 260 combined pulses, took 32.9 s of CPU with the
+# checker on a loaded machine, over the ten times that served before.
 number=0
 for args in "${runs[@]}"; do
   number=$((number + 1))
   name=$(echo "$args" | sed -e 's/^+//' -e 's/ +/,/g')
   log=$work/runs/$number.log
   read -ra words <<< "$args"
-  timeout $((10 * seconds)) "$work/obj/bench" "${words[@]}" "+period_ns=$period" > "$log" 2>&1
+  timeout $((20 * seconds)) "$work/obj/bench" "${words[@]}" "+period_ns=$period" > "$log" 2>&1
   status=$?
   verdict=$(grep -m 1 '^SRAM ACCESS \(PASS\|FAIL\) ' "$log")
   tally=${verdict#SRAM ACCESS * * }
