@@ -60,9 +60,9 @@ The ECO stage gains a fourth round, which repairs hold alone on the third round'
    PASS  slack        39 of 39 items passed, 170 s
    figures: period_ns=8.333 setup_slack_ns=0.17178 hold_slack_ns=0.054833
 
-On the same copy, with its GDS written by flow/lib/gds.py, ``--only routing,antenna,lvs,drc`` passed ``antenna`` (1 of 1), ``routing`` (6 of 6) and ``lvs`` (11 of 11). Its DRC had not ended when the session ended. The rest of sign-off was not run on the copy, and no clean release run has been made with the fourth round.
+On the same copy, with its GDS written by flow/lib/gds.py, ``--only routing,antenna,lvs,drc`` passed ``antenna`` (1 of 1), ``routing`` (6 of 6) and ``lvs`` (11 of 11). Its DRC had not ended when this record was written. The rest of sign-off was not run on the copy, and no clean release run has been made with the fourth round.
 
 Not done
 --------
 
-Both ``--release`` runs were still running when this record was written, and the session ended before they did, so their verdicts are not recorded. The base's would fail on the same hold miss. The recording runs rewrote runs/signoff.csv in run 033's clone, and neither that record nor this run's views are committed, since release 1.3 is not signed off. Release 1.3 is not signed off, and signoff/pending lists the base's hold miss.
+Both ``--release`` runs were stopped at 14:20, before they ended, since they could not finish within the session, so they gave no verdict. The base's would have failed on the same hold miss. The recording runs rewrote runs/signoff.csv in run 033's clone, and neither that record nor this run's views are committed, since release 1.3 is not signed off. Release 1.3 is not signed off, and signoff/pending lists the base's hold miss.
