@@ -1,7 +1,7 @@
 Wagtail-PIC design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan against the requirements added DR-28 to DR-32. A review of the first routed results against the requirements added R3-1 to R3-5, and a review of the shrunk revision's plan by concrete cases, by a reviewer who had only the requirements and the plan, added DR-33 to DR-40. A review of release 1.0 added R4-1 to R4-6, and a review of the plan for spare cells and metal-only changes by concrete cases, by a reviewer who had only the requirements, the specification and the plan, added R5-1 to R5-18. A review of release 1.1 added R6-1 to R6-5, and a review of release 1.2's plan by concrete cases, by a reviewer who had only the requirements, the specification and the plan, added R7-1 to R7-17. R8-1 to R8-10 are the faults that release 1.3 mends and what its work found. Every finding below was folded into the plan (plan.rst) and the specification (interface.rst). R6-4, R6-5, R8-5, R8-7, R8-9 and R8-10 stay open, and so does the logic depth that R6-3 names. The last column names the testbench run (``+test=NAME``), script or flow run that covers the finding.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan against the requirements added DR-28 to DR-32. A review of the first routed results against the requirements added R3-1 to R3-5, and a review of the shrunk revision's plan by concrete cases, by a reviewer who had only the requirements and the plan, added DR-33 to DR-40. A review of release 1.0 added R4-1 to R4-6, and a review of the plan for spare cells and metal-only changes by concrete cases, by a reviewer who had only the requirements, the specification and the plan, added R5-1 to R5-18. A review of release 1.1 added R6-1 to R6-5, and a review of release 1.2's plan by concrete cases, by a reviewer who had only the requirements, the specification and the plan, added R7-1 to R7-17. R8-1 to R8-10 are the faults that release 1.3 mends and what its work found. Every finding below was folded into the plan (plan.rst) and the specification (interface.rst). R6-4, R6-5, R8-5 and R8-9 stay open, and so does the logic depth that R6-3 names. The last column names the testbench run (``+test=NAME``), script or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -485,8 +485,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R8-4
      - medium
      - README.rst named 3627b4b as release 1.2's build, but run 031 at that commit failed three own steps, which passed only on a second try at 2a10c37 on the same build.
-     - The README says that release 1.2 has no clean release run in which every step passed, and names release 1.3 as signed off only once one clean ``make signoff`` at its release commit passes every step. Run 033 was such a run, and its base failed sign-off (R8-10).
-     - README.rst, Building a release; runs/032 and runs/033
+     - The README says that release 1.2 has no clean release run in which every step passed, and names release 1.3 as signed off only once one clean ``make signoff`` at its release commit passes every step. Run 034 at 40f5e8a is that run.
+     - README.rst, Building a release; runs/034
    * - R8-5
      - medium, open
      - A pulse whose ``bf_start`` directly follows a combined ``bf_start`` that waits for the previous pulse (a second pulse of one sample) waits with it for the east edge, because the held start stays on the accepted-sample bus. Found by reading the RTL while mending R8-1.
@@ -498,10 +498,10 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - interface.rst gives the bound in port terms, 128 R + 454, which the backpressure run checks at the stop. At one sample per cycle the stop is exact.
      - ``backpressure`` (stop point 1,480 with R = 8)
    * - R8-7
-     - low, open
+     - low
      - Sign-off's mutant run on release 1.3's RTL leaves survivors 4, 20, 25 and 31 (all modules) and 109 and 110 (control), in align_buffer, lag_window, pulse_store, correlator and combiner_out. None lies in the logic that release 1.3 changed.
-     - Each needs a sharper test. Mutant 25 is the line 3 store enable that ``check-sram-access`` catches (runs/024). The others are not yet covered.
-     - ``mutants`` (26 of 30 and 18 of 20 required, both passed)
+     - None of the six can reach a port, so no test at the ports can catch them. Each was worked through by hand on sign-off's mutated netlist, and a copy of the bench ran each mutant in lockstep with the unmutated RTL on the same inputs, over the twelve runs and 44 more random and reset runs, with no output differing in any cycle (mutant 3, as a control, differed at once). Mutant 4 drops line 2's pair comparison from the end of the pulse, but line 2's first-pulse count always equals its second-pulse count once ``second_complete`` is set. Mutant 110 leaves ``bank_offset[3]`` toggled after a finish, while bank 3 is inactive, and the bank's next assignment reloads it before anything reads it. Mutant 31 loses ``reduce_line``'s reset, but the register loads from the reset ``sample_line`` two edges into the reset, while every reader is still held. Mutant 20 delays line 3's last-sample swap by one cycle through ``swap_pending``, in which no fetch, centre or sample can arrive. Mutant 25 (line 3 store enable) and mutant 109 (one bit of ``shadow_remaining``) add macro reads that change no stored word and no captured read, and leave the shadow window at least 47 cycles ahead of its deadline at full rate. Mutants 25 and 109 show only at the macro pins, which ``check-sram-access`` holds, and it catches mutant 25 (runs/024). It was not run on mutant 109. Sign-off's own proof did not settle any of the six, so they stay counted as survivors.
+     - ``mutants`` (26 of 30 and 18 of 20 required, both passed); the hand analysis and the lockstep runs are not part of the repository
    * - R8-8
      - note
      - Release 1.3 rebuilds the base layers but keeps release 1.1's floorplans, spare siting and placement settings, since it adds no other work.
@@ -513,7 +513,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The buffer stays as it is in release 1.3, which changes the west logic no further than its repairs need. It can be removed when the west edge is next reworked.
      - ``coverage`` (rtl/stream_in.sv, the skid pushes)
    * - R8-10
-     - high, open
+     - high
      - Run 033's base missed hold by 0.139 ns at the slow corner on one SRAM input, from ``u_pulse_store.u_store_l3_even.write_data[4]`` to ``A_DIN[4]`` of ``u_store_l3_odd``. ECO round 3 put an ``sg13g2_buf_8`` beside the register for a limit that round 2's reroute had broken, and its hold repair then read the path at +0.055 ns, because the buffer's new net had no parasitics until it was routed.
-     - A fourth ECO round repairs hold alone on round 3's extracted layout. On a copy of run 033's base it added one hold buffer and rerouted six nets, and sign-off's timing, electrical, antenna, routing and LVS checks then passed (runs/033). A clean release run with the fourth round has not been made.
-     - runs/033; signoff/pending
+     - A fourth ECO round repairs hold alone on round 3's extracted layout. In run 034 it inserted one hold buffer in the base and rerouted six nets, and changed nothing in the shrunk revision. Sign-off's ``slack`` then passed 39 of 39 in both, with hold +0.0548 ns and +0.0527 ns at worst.
+     - runs/033, runs/034

@@ -6,7 +6,7 @@ Wagtail-PIC is a flat hard block for IHP SG13G2, top cell ``wagtail``, running a
 Views
 -----
 
-``make views`` writes each revision's views into build/REVISION/views/, from the final database and the parasitics extracted from it. ``make check-views`` reads each one back with the tool that integration would use and fails when a read fails. Each revision's LEF, its three Liberty models and its placement digest are committed in views/REVISION/ (``make views-commit``), and sign-off's ``rebuilt`` check holds them to the views of the build that it judges. They are release 1.2's: the Liberty models from run 030, which release 1.2's release run (run 031) built again, and the LEF and placement digest, which the metal change left byte for byte as release 1.1's. In a changed revision's build the views are in build/REVISION_eco/views/.
+``make views`` writes each revision's views into build/REVISION/views/, from the final database and the parasitics extracted from it. ``make check-views`` reads each one back with the tool that integration would use and fails when a read fails. Each revision's LEF, its three Liberty models and its placement digest are committed in views/REVISION/ (``make views-commit``), and sign-off's ``rebuilt`` check holds them to the views of the build that it judges. They are release 1.3's, from its release run (run 034).
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal (1.08 V at the slow corner). Their pins are the vertical TopMetal1 straps over the core, 2.2 um wide at a 75.6 um pitch (the first 13.6 um from the core's west edge), and the TopMetal1 ring 4.5 um outside the core, 5 um wide. TopMetal2 belongs to the chip and is not used inside the block. The chip's horizontal TopMetal2 grid must cross the straps and land TopVia2 on each one it crosses, so that the straps are fed along their length and not only at the ring. With only the ring fed, the north and south sides of the ring would carry the whole current, about 4% of drop.
 
-Sign-off's static analysis, with the straps fed where TopMetal2 crosses them, gives 0.114% (1.36 mV) of drop inside the base revision at 69.1 mW of workload power, and 0.093% (1.12 mV) inside the shrunk revision at 69.0 mW (typical corner, run 031). The chip adds this to its own grid's drop against its budget.
+Sign-off's static analysis, with the straps fed where TopMetal2 crosses them, gives 0.105% (1.26 mV) of drop inside the base revision at 69.0 mW of workload power, and 0.145% (1.74 mV) inside the shrunk revision at 69.1 mW (typical corner, run 034). The chip adds this to its own grid's drop against its budget.
 
 Clocks
 ------
@@ -67,7 +67,7 @@ Clocks
      - 40 ns (25 MHz)
      - Scan shift and capture.
 
-The chip balances its clock network at 3.0 ns, and no clock pin of the block may arrive later. The table gives the insertion delay from the ``clk`` pin as ``make check-insertion`` measures it on the final database and the SPEF extracted from it at each corner. ``make insertion-table`` writes the table into insertion.rst from both revisions' reports, and names there the database each report was measured on. The table now holds run 031's figures, release 1.2's release run, measured on the changed layouts.
+The chip balances its clock network at 3.0 ns, and no clock pin of the block may arrive later. The table gives the insertion delay from the ``clk`` pin as ``make check-insertion`` measures it on the final database and the SPEF extracted from it at each corner. ``make insertion-table`` writes the table into insertion.rst from both revisions' reports, and names there the database each report was measured on. The table holds run 034's figures, release 1.3's release run.
 
 .. include:: insertion.rst
 
@@ -144,52 +144,25 @@ A metal-only change follows these rules.
 - It starts from the released database rebuilt by make, and stops if that database's placement digest differs from the one committed in views/REVISION/REVISION.placement.sha256.
 - It only reconnects pins of placed cells: spares (``spare_*``), the revision field's tie cells and the logic being mended. Each island holds two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1``, an ``sg13g2_nand4_1``, an ``sg13g2_nor4_1``, an ``sg13g2_xor2_1``, an ``sg13g2_mux2_1``, an ``sg13g2_buf_4``, an ``sg13g2_dfrbpq_1``, an ``sg13g2_tiehi`` and an ``sg13g2_antennanp``, with their inputs on the island's five ``sg13g2_tielo`` cells. An input freed by the change goes back to a tie.
 - A spare flop that is used takes its clock from a leaf of its own clock branch that has at most six sinks, and its reset from its domain's reset buffers. It stays out of the scan chains, so its fan-out cone must be masked in scan test.
-- The revision in ID bits 7:0 is set by moving a bit's wire between the two tie cells of its pair (``u_axi_regs.u_revision.g_bit[N].u_high`` and ``.u_low``), which abut. Releases 1.0 and 1.1 read 0x01.
+- The revision in ID bits 7:0 is set by moving a bit's wire between the two tie cells of its pair (``u_axi_regs.u_revision.g_bit[N].u_high`` and ``.u_low``), which abut. Releases 1.0 and 1.1 read 0x01, release 1.2 reads 0x02 and release 1.3 0x03.
 - The change is signed off with its own configuration, whose ``[frozen]`` table starts from the released database and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``, with ``layers = ["TopVia1", "TopMetal1"]``.
 
-Each revision's islands, from the final databases of run 028, release 1.1's release run (``make spare-table``), follow. They are the islands of run 026 too, since the flow changed only after placement between the two runs.
+Each revision's islands, from the final databases of run 034 (``make spare-table``), follow.
 
 .. include:: spares_wagtail.rst
 
 .. include:: spares_wagtail_shrink.rst
 
-Release 1.2
------------
-
-Release 1.2 makes FRAMING and ORPHANS saturate at 0xFFFF and sets the ID's revision to 0x02 (interface.rst, Registers), in the metal layers alone, in both revisions. Every cell, its place, the filler cells, the pins and the power grid are release 1.1's. The logic, its islands and the reasons are in plan.rst, Release 1.2 in metal.
-
-Mask layers
-~~~~~~~~~~~
-
-The change alters nine mask layers in each revision, Metal1 to Metal5 and Via1 to Via4, and no other. Every layer below Metal1, TopVia1, TopMetal1 and the rest are identical to release 1.1's in both revisions. Run 031 printed, for each revision, ``PASS compare_layers: changed Metal1.drawing (8/0), Metal2.drawing (10/0), Via1.drawing (19/0), Via2.drawing (29/0), Metal3.drawing (30/0), Via3.drawing (49/0), Metal4.drawing (50/0), Via4.drawing (66/0), Metal5.drawing (67/0)``.
-
-The comparison is ``make check-masks`` (flow/compare_layers.py), which XORs release 1.1's GDS with release 1.2's layer by layer and fails if a layer outside Metal1 to Metal5 and Via1 to Via4 differs. It compares geometry, so a change to a text label alone would not show. ``make check-masks-fails`` moves one shape on Activ in a copy of release 1.1's GDS, and the comparison must fail on it.
-
-Cells and nets
-~~~~~~~~~~~~~~
-
-The tables below list, for each revision, every net that the change rewired, with its routed length and its slow-corner delay, and every cell that it wired in: the spare gates by island and function, the antenna mends and the two tie cells of the revision field. No spare flop is used. Nets that the detailed router moved to clear its own spacing are not listed. Sign-off's ``frozen`` check counts them, and a goal in each revision's configuration bounds their number.
-
-.. include:: metal_nets_wagtail.rst
-
-.. include:: metal_nets_wagtail_shrink.rst
-
-Test and clocks
-~~~~~~~~~~~~~~~
-
-The scan chains are release 1.1's. The spare gates that the change uses are combinational and feed the counter registers, which are scan flops, so they are observed in capture. Capture values change for counters near 0xFFFF and for the ID word, so test patterns must be generated again from release 1.2's netlist (views/REVISION/REVISION.v from the build). The new gates' fault coverage was not measured. The saturation logic assumes at most two events of a counter at a bus edge, which holds while ``clk_axi_en`` is high in every second ``clk`` cycle from reset on (interface.rst, Clocks).
-
-Views
-~~~~~
-
-The committed LEF, Liberty models and placement digest in views/REVISION/ are release 1.2's, and each changed revision's configuration holds them with ``[[rebuilt]]`` rows. The LEF and the placement digest are byte for byte release 1.1's, since no pin, obstruction or cell moved, and the Liberty models differ in the timing of the paths that the change touched. Release 1.1's views are in the repository at commit 61d2289.
-
 Release 1.3
 -----------
 
-The repository's RTL, flow and specification are release 1.3's, which keeps release 1.2's function and mends two faults at the ports (README.rst lists them, interface.rst gives the rules). It rebuilds the base layers of both revisions and reads revision 0x03. Release 1.3 is not signed off yet (README.rst, Status), so the views, tables and figures in this document remain release 1.2's, which are built at commit 4bf30d7.
+Release 1.3 keeps release 1.2's function and mends two faults at the ports (README.rst lists them, interface.rst gives the rules). The base layers of both revisions are built again from the RTL, so every mask layer is new, and ID reads revision 0x03 from the revision field's tie cells. The views, tables and figures in this document are release 1.3's, from its release run (run 034).
 
-Release 1.2's hand-off func.sdc counts the port budgets from a register that its flow picked before any parasitics were read: in the shrunk revision it arrives 141.5 ps after the mean clock arrival from which sign-off counts (runs/029), so every ``clk`` output budget in it is that much looser than the specification's, and every ``clk`` input's hold too. Release 1.3's flow writes the hand-off SDCs after the final SPEF of the slow and the fast corner is read, and ``make check-sdc-reference`` fails when a named register lies more than 10 ps from any corner's mean. In release 1.3's release run (run 033) the registers lay within 2.9 ps of the mean in both revisions, modes and corners.
+The hand-off SDCs count the port budgets from the register that sign-off counts from. The flow writes them after the final SPEF of the slow and the fast corner is read, because the SDC picks each budget's reference register from the clock arrivals when it is read, and ``make check-sdc-reference`` fails when a named register lies more than 10 ps from any corner's mean arrival. In run 034 every named register lay within 2.9 ps of the mean, in both revisions, modes and corners. Release 1.2's func.sdc counted the shrunk revision's budgets from a register 141.5 ps after the mean (runs/029), so every ``clk`` output budget and every ``clk`` input's hold in it was that much looser than the specification's.
+
+The scan chains are stitched again, so the flops' order in each chain differs from release 1.2's, and test patterns must be generated again from release 1.3's netlist (views/REVISION/REVISION.v from the build). Their fault coverage was not measured.
+
+Release 1.2 made FRAMING and ORPHANS saturate and set revision 0x02 in the metal layers alone, on release 1.1's base layers (plan.rst, Release 1.2 in metal). This document at commit 4bf30d7 describes that release, with the nets, cells and mask layers that its change altered in each revision.
 
 Figures
 -------
@@ -198,7 +171,7 @@ The figures of the current release come from its release run's record, runs/sign
 
 .. include:: figures.rst
 
-``make views`` builds the views of both revisions, and ``make check-views`` reads each back (run 031).
+``make views`` builds the views of both revisions, and ``make check-views`` reads each back (run 034).
 
 Pins
 ----

@@ -551,7 +551,7 @@ Release 1.3 keeps release 1.2's function and mends two faults at the ports (inte
 - A combined second pulse whose east edge was held off could leave up to three accepted samples on the accepted-sample bus, waiting for room in the second-pulse buffer. A pulse that followed them, even a first pulse, then waited for the east edge too. ``stream_in`` now stops the west before a sample that the buffer could not take. The buffer takes the sample of index n (from 0) while n / 8 < 16 r + 57, r being the segment row being issued, and r only grows within a pulse. The flop ``second_room`` is set at each edge from the pulse's count of captured samples plus two, which is the index of the sample that the edge after next may accept, so the stop is exact at one sample per cycle and at most two samples early with gaps. It applies only while the pulse continues at the pins, so a ``bf_start`` always lifts it.
 - STATUS bit 1 read 0 for two reads while a combined ``bf_start`` waited for the previous pulse to leave. Bit 1 now also counts the start that ``stream_in`` holds (``start_waiting``).
 
-Both changes sit in the west edge's ``bf_ready`` logic, where the shrunk revision had +0.013 ns, and no spare island lies near it, so release 1.3 rebuilds the base layers of both revisions from the RTL rather than changing the metal. Run 033, its release run, signed off the shrunk revision, and the base missed hold at one SRAM input that the third ECO round's driver buffer had sped up, so the ECO stage gains the fourth round described in Routing and ECO. It uses the floorplans, spare siting and placement settings of release 1.1, so the register file still has no islands of its own and global placement still ends through the placer's divergence guard (design_review.rst, R6-4 and R6-5). The flow now reads the SDC after the parasitics wherever it times port budgets (the ECO rounds, their extraction reports, the repair after the tree and after global route, the insertion check, the timing models and the hand-off SDCs), because the SDC picks each budget's reference register from the clock arrivals when it is read. ``make check-sdc-reference`` holds each register that a hand-off SDC names to within 10 ps of each corner's mean arrival.
+Both changes sit in the west edge's ``bf_ready`` logic, where the shrunk revision had +0.013 ns, and no spare island lies near it, so release 1.3 rebuilds the base layers of both revisions from the RTL rather than changing the metal. The ECO stage has a fourth round, which repairs hold on the third round's extracted layout (Routing and ECO). Release 1.3 uses the floorplans, spare siting and placement settings of release 1.1, so the register file still has no islands of its own and global placement still ends through the placer's divergence guard (design_review.rst, R6-4 and R6-5). The flow now reads the SDC after the parasitics wherever it times port budgets (the ECO rounds, their extraction reports, the repair after the tree and after global route, the insertion check, the timing models and the hand-off SDCs), because the SDC picks each budget's reference register from the clock arrivals when it is read. ``make check-sdc-reference`` holds each register that a hand-off SDC names to within 10 ps of each corner's mean arrival.
 
 RTL freeze
 ----------

@@ -112,7 +112,19 @@ from = ["rst_n", "rst_axi_n"]
 modes = ["shift"]
 reason = "test_mode bypasses reset_sync, so the tester drives the clear pins straight from the reset pins and holds them steady while it shifts"
 
-# Hand-off views
-# views/ holds the views of the release that README.rst declares, copied
-# from its release run's build after the run, so no [[rebuilt]] rows stand
-# here. signoff/wagtail_shrink_eco.toml holds release 1.2's views (commit 4bf30d7).
+# Hand-off views, copied from the release run's build into views/ by make views-commit
+[[rebuilt]]
+committed = "views/wagtail_shrink/wagtail_shrink.lef"
+built = "$build/views/wagtail_shrink.lef"
+
+[[rebuilt]]
+committed = "views/wagtail_shrink/wagtail_shrink_slow.lib"
+built = "$build/views/wagtail_shrink_slow.lib"
+
+[[rebuilt]]
+committed = "views/wagtail_shrink/wagtail_shrink_typ.lib"
+built = "$build/views/wagtail_shrink_typ.lib"
+
+[[rebuilt]]
+committed = "views/wagtail_shrink/wagtail_shrink_fast.lib"
+built = "$build/views/wagtail_shrink_fast.lib"
