@@ -8,10 +8,10 @@ Verdicts
 
 - Base, recording run: ``SIGNOFF PASS wagtail: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``.
 - Shrunk revision, recording run: ``SIGNOFF PASS wagtail_shrink: 30 passed; not applicable: rebuilt, levels, faults, record``.
-- Base, ``--release``: ``@REL_BASE@``.
-- Shrunk revision, ``--release``: ``@REL_SHRINK@``.
+- Base, ``--release``: ``SIGNOFF PASS wagtail: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
+- Shrunk revision, ``--release``: ``SIGNOFF PASS wagtail_shrink: 31 passed; not applicable: rebuilt, levels, faults``.
 
-The recording runs wrote runs/signoff.csv, which is committed from this run. Every own step of both revisions passed: ``check-scan-final``, ``check-insertion``, ``check-final`` and its negative cases, the layout picture, ``views``, ``check-views`` and its negative cases, and ``check-sdc-reference`` and its negative case. The comparison of the two revisions' pins, which ``make signoff`` runs last, gave @PINS_RESULT@.
+The recording runs wrote runs/signoff.csv, which is committed from this run. Every own step of both revisions passed: ``check-scan-final``, ``check-insertion``, ``check-final`` and its negative cases, the layout picture, ``views``, ``check-views`` and its negative cases, and ``check-sdc-reference`` and its negative case. The comparison of the two revisions' pins, which ``make signoff`` runs last, gave ``CHECK PINS PASS`` (187 signal pins compared, 160 in place, 27 ``dp_`` pins 120.96 um lower), and its negative case failed as it must. The make ended at 19:40, 247 minutes after the start, with no failed step.
 
 Fourth ECO round
 ----------------
@@ -74,7 +74,7 @@ Figures
 
 Sign-off's figures are from the recording runs' reports (build/signoff/REVISION_record/report.json). Utilization, islands, SDC reference registers and insertion delay are the project's checks in the same run. Coverage was 99.6% of lines and 99.2% of branches, and mutants 26 of 30 and 18 of 20 in control, with the same six survivors as in run 033 (doc/design_review.rst, R8-7). Stage times at 8 threads (base / shrunk): detailed route 39 / 46 minutes, ECO rounds 1 to 4 21 / 25, 24 / 24, 12 / 11 and 10 / 11.
 
-After the run, ``make views-commit`` copied both revisions' views into views/, and ``signoff run signoff/REVISION.toml --only rebuilt`` with the new ``[[rebuilt]]`` rows passed 4 of 4 in each revision on this run's build. The pin, spare and insertion tables of doc/ and the layout pictures (runs/034-layout.png, runs/034-layout-shrink.png) were generated from this run's build.
+After the run, ``make views-commit`` copied both revisions' views into views/, and ``signoff run signoff/REVISION.toml --only rebuilt`` with the new ``[[rebuilt]]`` rows passed 4 of 4 in each revision on this run's build. The pin, spare and insertion tables of doc/ and the layout pictures (runs/034-layout.png, runs/034-layout-shrink.png) were generated from this run's build, in the release clone while its ``--release`` runs went on. They wrote only doc/ and views/ there, which no sign-off input of this run reads, since signoff/REVISION.toml at 40f5e8a has no ``[[rebuilt]]`` rows.
 
 Not checked
 -----------

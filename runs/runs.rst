@@ -449,7 +449,7 @@ Each run that decided something, with its record. Timing is setup at the slow co
    * - `034 <034-release-1.3.rst>`_ release run of release 1.3, clean clone
      - 2026-12-27
      - 40f5e8a
-     - both to GDS with the fourth ECO round, own checks and views passed; recording sign-off SIGNOFF PASS for both; ``--release``: @REL_ROW@
+     - both to GDS with the fourth ECO round, own checks and views passed; recording sign-off SIGNOFF PASS for both; ``--release``: SIGNOFF PASS for both
      - base +0.172, shrunk +0.160
      - 0.000
      - base +0.0548, shrunk +0.0527
