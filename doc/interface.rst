@@ -48,7 +48,7 @@ Every port is synchronous to ``clk`` unless the table says otherwise. The AXI4-L
    * - ``bf_valid``, ``bf_ready``
      - in, out
      - 1 each
-     - West handshake. A sample is accepted at a ``clk`` edge where both are high.
+     - West handshake. A sample is accepted at a ``clk`` edge where both are high. While ``bf_valid`` stays high, ``bf_data``, ``bf_start`` and ``bf_second`` hold until the sample is accepted.
    * - ``bf_start``
      - in
      - 1
