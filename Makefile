@@ -38,6 +38,7 @@ ECO_INPUTS := $(BUILD_DIR)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flo
 .PHONY: ci ci-shrink ci-function ci-selftest ci-early check-verdict-fails scan check-scan check-scan-fails
 .PHONY: shrink cts route eco gds layout-picture check-insertion check-insertion-fails check-route-fails
 .PHONY: check-utilization-fails check-final check-final-fails check-gds check-gds-fails check-scan-final check-stage-fails signoff
+.PHONY: check-antenna-strict check-antenna-strict-fails
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -211,6 +212,30 @@ check-gds-fails: $(BUILD_DIR)/6_final.gds
 	@grep -q '^FAIL layers/TopMetal2 1 shapes' $(LOG_DIR)/check_gds_broken.log || { echo "check_gds failed, but not on TopMetal2"; cat $(LOG_DIR)/check_gds_broken.log; exit 1; }
 	@echo "check_gds fails on a GDS with a TopMetal2 box, as it must"
 
+# The kit's antenna deck, made strict, on the final GDS with the macros' own
+# gates and wire (flow/check_antenna_strict.sh, about half an hour), in
+# reports/antenna_strict/antenna_strict.txt. make signoff runs it beside the
+# other steps of the revision.
+# It is started directly, not through make, so that it computes no stage
+# stamp while the other steps do.
+ANTENNA_STRICT := flow/check_antenna_strict.sh $(BUILD_DIR)/6_final.gds wagtail $(BUILD_DIR)/reports/antenna_strict
+check-antenna-strict: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(LOG_DIR)
+	@$(ANTENNA_STRICT) > $(LOG_DIR)/check_antenna_strict.log 2>&1 || \
+	  { grep -E '^(FAIL|STAND)' $(LOG_DIR)/check_antenna_strict.log | head -n 40; exit 1; }
+	@grep -E '^(STAND|PASS)' $(LOG_DIR)/check_antenna_strict.log
+
+# The check must fail on tests/cases/antenna_gate.py's layout, a gate whose
+# poly reaches a 20 x 20 um Metal2 plate (ratio 6,156 on Metal2).
+check-antenna-strict-fails:
+	@mkdir -p $(BUILD_DIR)/broken
+	@klayout -zz -r tests/cases/antenna_gate.py -rd out=$(BUILD_DIR)/broken/antenna_gate.gds
+	@if flow/check_antenna_strict.sh $(BUILD_DIR)/broken/antenna_gate.gds antenna_gate $(BUILD_DIR)/broken/antenna_strict > $(BUILD_DIR)/broken/antenna_gate.txt 2>&1; then \
+	  echo "check_antenna_strict passed a gate under a 400 um2 Metal2 plate"; exit 1; fi
+	@grep -q '^FAIL Ant.b_Metal2 ratio 6156.3 ' $(BUILD_DIR)/broken/antenna_gate.txt || \
+	  { echo "check_antenna_strict failed, but not on the plate's Metal2 ratio"; cat $(BUILD_DIR)/broken/antenna_gate.txt; exit 1; }
+	@echo "check_antenna_strict fails on a gate under a 400 um2 Metal2 plate, as it must"
+
 # The routed utilization must fail against the other revision's limit:
 # the base's 48 % for the shrunk revision, the shrunk revision's 55 % for the base.
 OTHER_UTILIZATION := $(if $(filter wagtail_shrink,$(DESIGN)),48,55)
@@ -255,6 +280,7 @@ signoff:
 
 signoff-revision: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(LOG_DIR); status=0; \
+	$(ANTENNA_STRICT) > $(LOG_DIR)/check_antenna_strict.log 2>&1 & antenna=$$!; \
 	for step in $(REVISION_STEPS); do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
 	done; \
@@ -266,6 +292,10 @@ signoff-revision: $(BUILD_DIR)/6_final.gds
 	echo "== signoff run $(SIGNOFF_FLAGS)"; \
 	$(SIGNOFF) run signoff/$(CONFIG_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG_NAME) > $(LOG_DIR)/signoff.txt 2>&1 || status=1; \
 	grep -E '^(FAIL|OPEN|ERROR|SIGNOFF) ' $(LOG_DIR)/signoff.txt || tail -n 30 $(LOG_DIR)/signoff.txt; \
+	echo "== check-antenna-strict"; \
+	if wait $$antenna; then grep -E '^(STAND|PASS)' $(LOG_DIR)/check_antenna_strict.log; \
+	else grep -E '^(FAIL|STAND)' $(LOG_DIR)/check_antenna_strict.log | head -n 40; echo "check-antenna-strict failed"; status=1; fi; \
+	echo "== check-antenna-strict-fails"; $(MAKE) --no-print-directory check-antenna-strict-fails || { echo "check-antenna-strict-fails failed"; status=1; }; \
 	exit $$status
 
 # Global route must stop on overflow: a copy of the tree database with its
@@ -386,11 +416,11 @@ MODEL_FILES := rtl/interpolator_coefficients_pkg.sv model/wagtail_model_pkg.sv m
 
 ci:
 	@start=$$(date +%s); \
-	for step in ci-function ci-selftest place ci-early scan check-floorplan ci-shrink check-scan check-floorplan-fails check-scan-fails check-flow-fails check-stage-fails check-verdict-fails check-sram-access check-sram-access-fails; do \
+	for step in ci-function ci-selftest place ci-early scan check-floorplan ci-shrink check-scan check-floorplan-fails check-scan-fails check-flow-fails check-stage-fails check-verdict-fails check-sram-access check-sram-access-fails check-antenna-strict-fails; do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step; \
 	done; \
 	echo "make ci passed in $$(( $$(date +%s) - start )) s"; \
-	echo "ci: 15 passed, 0 failed"
+	echo "ci: 16 passed, 0 failed"
 
 ci-function:
 	@mkdir -p $(CI_DIR)

@@ -303,6 +303,9 @@ if {$round == 3} {
 # corner, while round 3 read +0.055 ns.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 report_timing eco_${round}_repair
+# A buffer that this round put at a macro pin takes the pin onto a new net,
+# which gets a diode of its own (routing.tcl)
+set macro_diodes [macro_diodes eco_$round]
 legalize
 check_legal eco_$round
 set pins_after [net_pins]
@@ -358,6 +361,7 @@ if {$final_views} {
 set handle [open $reports_dir/eco_$round.txt w]
 puts $handle "split clock drivers    $split_drivers"
 puts $handle "clock pin buffers      $clock_pin_buffers"
+puts $handle "macro pin diodes       $macro_diodes"
 puts $handle "rerouted nets          $changed"
 puts $handle "router violations      $violations"
 puts $handle "antenna violations     $antennas"

@@ -41,6 +41,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+# Diodes beside the macros' pins (routing.tcl), before the route that joins them
+set macro_diodes [macro_diodes grt]
 legalize
 check_legal route_repair
 tee -variable route_log "global_route -end_incremental -verbose -congestion_report_file $reports_dir/route_congestion_repair.rpt"
@@ -57,6 +59,7 @@ write_db $build_dir/5_1_grt.odb
 
 set handle [open $reports_dir/global_route.txt w]
 puts $handle "global route overflow  $overflow"
+puts $handle "macro pin diodes       $macro_diodes"
 foreach {name seconds} $run_times {
   puts $handle [format "%-22s %d s" $name $seconds]
 }

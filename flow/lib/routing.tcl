@@ -30,3 +30,108 @@ proc mark {name} {
   lappend ::run_times $name [expr {$now - $::stage_start}]
   set ::stage_start $now
 }
+
+# Diodes at the macros' pins
+# The macros' LEFs give the gate area and the partial metal area of each pin
+# only on Metal2, so check_antennas and sign-off's antenna check count neither
+# the macro's own wire nor the wire that reaches its pin from a higher layer.
+# Measured on the GDS with the macros' gates and metal, two address nets of
+# release 1.3's base (u_store_l0_even and u_store_l1_odd A_ADDR[6], ratios
+# 251 and 236 on Metal4) and one of its shrunk revision (u_store_l0_even
+# A_ADDR[5], 242) broke the limit of 200: their drivers joined the long
+# Metal3 and Metal4 runs only from a higher layer. So every macro input that
+# a logic cell or the clock tree drives gets an sg13g2_antennanp beside its
+# pin, and every gate that a macro output drives gets one beside it. A new
+# route moves such a fault to another net, so each such pin has one whether
+# or not its present route needs it. An input driven by a tie cell has none:
+# repair_tie_fanout gives each such pin a tie cell of its own beside it,
+# whose output diffusion joins the net from Metal1.
+# The diode is set outside the macro's halo under the pin's x, or at the
+# gate's cell, and the caller's legalization moves it to the nearest free
+# site. A pin that already has a diode on its net within 20 um keeps it, so
+# the ECO rounds add one only where a new buffer took the pin onto a new
+# net. Returns the count of diodes added.
+proc macro_diodes {prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::antenna_cell]
+  if {$master eq "NULL"} {
+    fail "no master $::antenna_cell"
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set halo [expr {round($::macro_halo * $dbu)}]
+  set near [expr {20 * $dbu}]
+  set protect {}
+  foreach macro [block_instances] {
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [[[$other getInst] getMaster] getName]
+          }
+        }
+        if {[string match sg13g2_tie* $driver]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+          fail "macro_diodes: no pin shape for [$macro getName]/[[$iterm getMTerm] getName]"
+        }
+        if {abs($y - [$box yMin]) <= abs($y - [$box yMax])} {
+          set place_y [expr {[$box yMin] - $halo - $row_height}]
+        } else {
+          set place_y [expr {[$box yMax] + $halo}]
+        }
+        lappend protect [list $net $x $y [expr {$x - [$master getWidth] / 2}] $place_y]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach sink [$net getITerms] {
+          set inst [$sink getInst]
+          if {![$sink isInputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $::antenna_cell} {
+            continue
+          }
+          lassign [$sink getAvgXY] ok x y
+          if {!$ok} {
+            fail "macro_diodes: no pin shape for [$inst getName]/[[$sink getMTerm] getName]"
+          }
+          set cell [$inst getBBox]
+          lappend protect [list $net $x $y [$cell xMax] [$cell yMin]]
+        }
+      }
+    }
+  }
+  set added 0
+  set index 0
+  foreach item $protect {
+    lassign $item net x y place_x place_y
+    set covered 0
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq $::antenna_cell} {
+        set location [[$other getInst] getLocation]
+        if {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) <= $near} {
+          set covered 1
+          break
+        }
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    while {[$block findInst ${prefix}_macro_diode_$index] ne "NULL"} {
+      incr index
+    }
+    set name ${prefix}_macro_diode_$index
+    set diode [odb::dbInst_create $block $master $name]
+    $diode setLocation $place_x $place_y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr added
+  }
+  puts "macro_diodes: $added diodes at the macros' pins, [llength $protect] pins in all"
+  return $added
+}
