@@ -42,7 +42,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 # Diodes beside the macros' pins (routing.tcl), before the route that joins them
-set macro_diodes [macro_diodes grt]
+set macro_diodes [macro_diodes grt 1]
 legalize
 check_legal route_repair
 tee -variable route_log "global_route -end_incremental -verbose -congestion_report_file $reports_dir/route_congestion_repair.rpt"

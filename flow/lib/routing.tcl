@@ -32,26 +32,26 @@ proc mark {name} {
 }
 
 # Diodes at the macros' pins
-# The macros' LEFs give the gate area and the partial metal area of each pin
-# only on Metal2, so check_antennas and sign-off's antenna check count neither
-# the macro's own wire nor the wire that reaches its pin from a higher layer.
-# Measured on the GDS with the macros' gates and metal, two address nets of
-# release 1.3's base (u_store_l0_even and u_store_l1_odd A_ADDR[6], ratios
-# 251 and 236 on Metal4) and one of its shrunk revision (u_store_l0_even
-# A_ADDR[5], 242) broke the limit of 200: their drivers joined the long
-# Metal3 and Metal4 runs only from a higher layer. So every macro input that
-# a logic cell or the clock tree drives gets an sg13g2_antennanp beside its
-# pin, and every gate that a macro output drives gets one beside it. A new
-# route moves such a fault to another net, so each such pin has one whether
-# or not its present route needs it. An input driven by a tie cell has none:
-# repair_tie_fanout gives each such pin a tie cell of its own beside it,
-# whose output diffusion joins the net from Metal1.
-# The diode is set outside the macro's halo under the pin's x, or at the
-# gate's cell, and the caller's legalization moves it to the nearest free
-# site. A pin that already has a diode on its net within 20 um keeps it, so
-# the ECO rounds add one only where a new buffer took the pin onto a new
-# net. Returns the count of diodes added.
-proc macro_diodes {prefix} {
+# The macros' LEFs give each pin's gate area and partial metal area on
+# Metal2 alone, so neither check_antennas nor sign-off's antenna check counts
+# the macro's own wire (up to 41% of the limit of 200 at an SRAM input) or a
+# long Metal3 or Metal4 run that reaches the pin before its driver joins from
+# a higher layer. check-antenna-strict counts both on the GDS. So every
+# macro input that a logic cell or the clock tree drives gets an
+# sg13g2_antennanp beside its pin, and every gate that a macro output drives
+# gets one beside it, whether or not its present route needs it, since a new
+# route moves such a fault to another net. An input driven by a tie cell has
+# none: repair_tie_fanout gives each such pin a tie cell of its own, whose
+# output diffusion joins the net from Metal1, and with move_ties each tie
+# cell that lies more than 10 um from its pin moves beside it, where a diode
+# would go (the global-route stage; an ECO round moves none).
+# The diode is set outside the macro's halo under the pin, or at the gate's
+# cell, and the caller's legalization moves it to the nearest free site. A
+# pin whose net already has a diode of this proc, or any diode within 20 um,
+# keeps it, so the ECO rounds add one only where a new buffer took the pin
+# onto a new net.
+# Returns the count of diodes added.
+proc macro_diodes {prefix {move_ties 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::antenna_cell]
@@ -62,6 +62,7 @@ proc macro_diodes {prefix} {
   set halo [expr {round($::macro_halo * $dbu)}]
   set near [expr {20 * $dbu}]
   set protect {}
+  set ties {}
   foreach macro [block_instances] {
     set box [$macro getBBox]
     foreach iterm [$macro getITerms] {
@@ -73,11 +74,11 @@ proc macro_diodes {prefix} {
         set driver ""
         foreach other [$net getITerms] {
           if {[$other isOutputSignal]} {
-            set driver [[[$other getInst] getMaster] getName]
+            set driver $other
           }
         }
-        if {[string match sg13g2_tie* $driver]} {
-          continue
+        if {$driver eq "" && ![llength [$net getBTerms]]} {
+          fail "macro_diodes: no driver on [$net getName] at [$macro getName]/[[$iterm getMTerm] getName]"
         }
         lassign [$iterm getAvgXY] ok x y
         if {!$ok} {
@@ -87,6 +88,10 @@ proc macro_diodes {prefix} {
           set place_y [expr {[$box yMin] - $halo - $row_height}]
         } else {
           set place_y [expr {[$box yMax] + $halo}]
+        }
+        if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          lappend ties [list $driver $x $y $place_y]
+          continue
         }
         lappend protect [list $net $x $y [expr {$x - [$master getWidth] / 2}] $place_y]
       } elseif {[$iterm isOutputSignal]} {
@@ -113,7 +118,8 @@ proc macro_diodes {prefix} {
     foreach other [$net getITerms] {
       if {[[[$other getInst] getMaster] getName] eq $::antenna_cell} {
         set location [[$other getInst] getLocation]
-        if {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) <= $near} {
+        if {[string match *_macro_diode_* [[$other getInst] getName]]
+            || abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) <= $near} {
           set covered 1
           break
         }
@@ -132,6 +138,19 @@ proc macro_diodes {prefix} {
     [$diode findITerm A] connect $net
     incr added
   }
-  puts "macro_diodes: $added diodes at the macros' pins, [llength $protect] pins in all"
+  # A tie cell more than 10 um from the only pin that it drives moves beside it
+  set moved 0
+  foreach item [expr {$move_ties ? $ties : {}}] {
+    lassign $item tie x y place_y
+    set inst [$tie getInst]
+    lassign [$tie getAvgXY] - tie_x tie_y
+    if {abs($tie_x - $x) + abs($tie_y - $y) <= 10 * $dbu || [$inst isDoNotTouch]
+        || [llength [[$tie getNet] getITerms]] != 2 || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $place_y
+    incr moved
+  }
+  puts "macro_diodes: $added diodes at the macros' pins, [llength $protect] such pins in all; $moved of [llength $ties] tie cells moved beside their macro pins"
   return $added
 }
