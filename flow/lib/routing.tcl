@@ -47,9 +47,10 @@ proc mark {name} {
 # would go (the global-route stage; an ECO round moves none).
 # The diode is set outside the macro's halo under the pin, or at the gate's
 # cell, and the caller's legalization moves it to the nearest free site. A
-# pin whose net already has a diode of this proc, or any diode within 20 um,
-# keeps it, so the ECO rounds add one only where a new buffer took the pin
-# onto a new net.
+# pin keeps the diode that its net already has within 20 um, or a diode of
+# this proc that legalization moved up to 100 um away, so the ECO rounds add
+# one only where a new buffer took the pin onto a new net. A net that reaches
+# two macros gets one at each pin (such pins lie over 400 um apart).
 # Returns the count of diodes added.
 proc macro_diodes {prefix {move_ties 0}} {
   set block [ord::get_db_block]
@@ -61,6 +62,7 @@ proc macro_diodes {prefix {move_ties 0}} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set halo [expr {round($::macro_halo * $dbu)}]
   set near [expr {20 * $dbu}]
+  set moved_near [expr {100 * $dbu}]
   set protect {}
   set ties {}
   foreach macro [block_instances] {
@@ -118,8 +120,8 @@ proc macro_diodes {prefix {move_ties 0}} {
     foreach other [$net getITerms] {
       if {[[[$other getInst] getMaster] getName] eq $::antenna_cell} {
         set location [[$other getInst] getLocation]
-        if {[string match *_macro_diode_* [[$other getInst] getName]]
-            || abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) <= $near} {
+        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+        if {$distance <= $near || ($distance <= $moved_near && [string match *_macro_diode_* [[$other getInst] getName]])} {
           set covered 1
           break
         }
