@@ -33,6 +33,7 @@ CTS_INPUTS := $(BUILD_DIR)/3_scan.odb flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl 
 GRT_INPUTS := $(BUILD_DIR)/4_cts.odb flow/lib/global_route.tcl flow/lib/routing.tcl flow/$(DESIGN)/clock.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
 ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb flow/lib/route.tcl flow/lib/routing.tcl flow/$(DESIGN)/clock.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/routing.tcl flow/$(DESIGN)/clock.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
+LIMITS_INPUTS := $(BUILD_DIR)/6_eco_4.odb flow/lib/eco_limits.tcl flow/lib/extract.tcl flow/lib/routing.tcl flow/$(DESIGN)/clock.tcl flow/wagtail/clock.tcl constraints/func.sdc $(COMMON)
 
 .PHONY: all synth floorplan place trial-route picture check-floorplan check-floorplan-fails check-flow-fails FORCE
 .PHONY: ci ci-shrink ci-function ci-selftest ci-early check-verdict-fails scan check-scan check-scan-fails
@@ -127,7 +128,7 @@ $(BUILD_DIR)/6_eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
 	$(call stamp,$(OPENROAD) -version,$(ECO_INPUTS))
 
 ECO_SPEF = $(BUILD_DIR)/$(1)_slow.spef $(BUILD_DIR)/$(1)_fast.spef $(BUILD_DIR)/$(1)_spef.source
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco.stamp
+$(BUILD_DIR)/6_eco_4.odb: $(BUILD_DIR)/6_eco.stamp
 	$(call run,6_eco_1_extract,$(call ECO_SPEF,eco_1),env IN_DB=$(BUILD_DIR)/5_route.odb EXTRACT_STAGE=eco_1 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
 	$(call run,6_eco_1,$(BUILD_DIR)/6_eco_1.odb,env ECO_ROUND=1 IN_DB=$(BUILD_DIR)/5_route.odb OUT_DB=$(BUILD_DIR)/6_eco_1.odb $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
 	$(call run,6_eco_2_extract,$(call ECO_SPEF,eco_2),env IN_DB=$(BUILD_DIR)/6_eco_1.odb EXTRACT_STAGE=eco_2 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
@@ -135,7 +136,17 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco.stamp
 	$(call run,6_eco_3_extract,$(call ECO_SPEF,eco_3),env IN_DB=$(BUILD_DIR)/6_eco_2.odb EXTRACT_STAGE=eco_3 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
 	$(call run,6_eco_3,$(BUILD_DIR)/6_eco_3.odb,env ECO_ROUND=3 IN_DB=$(BUILD_DIR)/6_eco_2.odb OUT_DB=$(BUILD_DIR)/6_eco_3.odb $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
 	$(call run,6_eco_4_extract,$(call ECO_SPEF,eco_4),env IN_DB=$(BUILD_DIR)/6_eco_3.odb EXTRACT_STAGE=eco_4 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
-	$(call run,6_eco_4,$@.new $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc,env ECO_ROUND=4 IN_DB=$(BUILD_DIR)/6_eco_3.odb OUT_DB=$@.new FINAL_VIEWS=1 $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
+	$(call run,6_eco_4,$@,env ECO_ROUND=4 IN_DB=$(BUILD_DIR)/6_eco_3.odb OUT_DB=$@ $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
+
+# The limits round (flow/lib/eco_limits.tcl) buffers what still breaks a slew
+# or capacitance limit on round 4's extracted layout and writes the final
+# database and views.
+$(BUILD_DIR)/6_eco_5.stamp: $(BUILD_DIR)/6_eco_4.odb FORCE
+	$(call stamp,$(OPENROAD) -version,$(LIMITS_INPUTS))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco_5.stamp
+	$(call run,6_eco_5_extract,$(call ECO_SPEF,eco_5),env IN_DB=$(BUILD_DIR)/6_eco_4.odb EXTRACT_STAGE=eco_5 $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
+	$(call run,6_eco_5,$@.new $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc,env IN_DB=$(BUILD_DIR)/6_eco_4.odb OUT_DB=$@.new FINAL_VIEWS=1 $(OPENROAD) -no_init -exit flow/lib/eco_limits.tcl)
 	$(call run,6_final_extract,$(call ECO_SPEF,final) $(BUILD_DIR)/final_typ.spef,env IN_DB=$@.new EXTRACT_STAGE=final $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
 	@mv $@.new $@
 	@cp $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/6_final.spef
