@@ -1,7 +1,7 @@
 Wagtail-PIC design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan against the requirements added DR-28 to DR-32. A review of the first routed results against the requirements added R3-1 to R3-5, and a review of the shrunk revision's plan by concrete cases, by a reviewer who had only the requirements and the plan, added DR-33 to DR-40. A review of release 1.0 added R4-1 to R4-6, and a review of the plan for spare cells and metal-only changes by concrete cases, by a reviewer who had only the requirements, the specification and the plan, added R5-1 to R5-18. A review of release 1.1 added R6-1 to R6-5, and a review of release 1.2's plan by concrete cases, by a reviewer who had only the requirements, the specification and the plan, added R7-1 to R7-17. R8-1 to R8-10 are the faults that release 1.3 mends and what its work found. Every finding below was folded into the plan (plan.rst) and the specification (interface.rst). R6-4, R6-5, R8-5 and R8-9 stay open, and so does the logic depth that R6-3 names. The last column names the testbench run (``+test=NAME``), script or flow run that covers the finding.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan against the requirements added DR-28 to DR-32. A review of the first routed results against the requirements added R3-1 to R3-5, and a review of the shrunk revision's plan by concrete cases, by a reviewer who had only the requirements and the plan, added DR-33 to DR-40. A review of release 1.0 added R4-1 to R4-6, and a review of the plan for spare cells and metal-only changes by concrete cases, by a reviewer who had only the requirements, the specification and the plan, added R5-1 to R5-18. A review of release 1.1 added R6-1 to R6-5, and a review of release 1.2's plan by concrete cases, by a reviewer who had only the requirements, the specification and the plan, added R7-1 to R7-17. R8-1 to R8-10 are the faults that release 1.3 mends and what its work found. R9-1 is the antenna fault that release 1.4 mends, and R9-2 what its first build found. Every finding below was folded into the plan (plan.rst) and the specification (interface.rst). R6-4, R6-5, R8-5 and R8-9 stay open, as does the utilization that R9-1's diodes take above the plan's bands, and so does the logic depth that R6-3 names. The last column names the testbench run (``+test=NAME``), script or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -517,3 +517,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Run 033's base missed hold by 0.139 ns at the slow corner on one SRAM input, from ``u_pulse_store.u_store_l3_even.write_data[4]`` to ``A_DIN[4]`` of ``u_store_l3_odd``. ECO round 3 put an ``sg13g2_buf_8`` beside the register for a limit that round 2's reroute had broken, and its hold repair then read the path at +0.055 ns, because the buffer's new net had no parasitics until it was routed.
      - A fourth ECO round repairs hold alone on round 3's extracted layout. In run 034 it inserted one hold buffer in the base and rerouted six nets, and changed nothing in the shrunk revision. Sign-off's ``slack`` then passed 39 of 39 in both, with hold +0.0548 ns and +0.0527 ns at worst.
      - runs/033, runs/034
+   * - R9-1
+     - high
+     - Release 1.3's GDS breaks the antenna ratio of 200 where the kit's antenna deck is made strict, so that a driver or diode counts only from the metal that joins it, and the macros' own gates and wire count: ``A_ADDR[6]`` of ``u_store_l0_even`` and ``u_store_l1_odd`` in the base (251 and 236 on Metal4) and ``A_ADDR[5]`` of ``u_store_l0_even`` in the shrunk revision (242). The macros' LEFs give antenna values on Metal2 alone, so neither the router's check nor sign-off's ``antenna`` sees these nets. Release 1.3's layouts are not mended.
+     - The global-route stage puts a diode beside every macro input that logic or the clock tree drives and beside every gate that a macro output drives, and moves each tie cell on a macro input beside its pin; the ECO rounds give a diode to a macro pin that a new buffer takes onto a new net (plan.rst, Routing and ECO). ``make signoff`` runs the strict deck on each GDS. In runs 035 and 036 it found no marker in either revision. The 784 diodes of each revision put the base at 48.57% and the shrunk revision at 55.66%, above the plan's bands of 48 +/- 0.5 and 55 +/- 0.5%, which ``check-final`` fails (open).
+     - ``check-antenna-strict`` and its failing case; runs/035
+   * - R9-2
+     - high
+     - Run 035's shrunk revision failed sign-off's ``electrical``: ``u_store_l3_even`` ``A_DOUT[13]`` drove 66.65 fF against the SRAM's 64 fF at the slow corner. ECO round 3's reroute had put the net over, and round 4 repairs hold alone. The net runs 211 um to its capture flop, whose diode adds a little more.
+     - A limits round after round 4 buffers every driver whose net still breaks a slew or capacitance limit on round 4's extracted layout (plan.rst, Routing and ECO). In run 036 it buffered ``read_data[13]`` in the shrunk revision and changed nothing in the base.
+     - runs/035, runs/036; sign-off ``electrical``

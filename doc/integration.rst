@@ -6,7 +6,7 @@ Wagtail-PIC is a flat hard block for IHP SG13G2, top cell ``wagtail``, running a
 Views
 -----
 
-``make views`` writes each revision's views into build/REVISION/views/, from the final database and the parasitics extracted from it. ``make check-views`` reads each one back with the tool that integration would use and fails when a read fails. Each revision's LEF, its three Liberty models and its placement digest are committed in views/REVISION/ (``make views-commit``), and sign-off's ``rebuilt`` check holds them to the views of the build that it judges. They are release 1.3's, from its release run (run 034).
+``make views`` writes each revision's views into build/REVISION/views/, from the final database and the parasitics extracted from it. ``make check-views`` reads each one back with the tool that integration would use and fails when a read fails. Each revision's LEF, its three Liberty models and its placement digest are committed in views/REVISION/ (``make views-commit``), and sign-off's ``rebuilt`` check holds them to the views of the build that it judges. They are release 1.4's, from its release build (run 036).
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal (1.08 V at the slow corner). Their pins are the vertical TopMetal1 straps over the core, 2.2 um wide at a 75.6 um pitch (the first 13.6 um from the core's west edge), and the TopMetal1 ring 4.5 um outside the core, 5 um wide. TopMetal2 belongs to the chip and is not used inside the block. The chip's horizontal TopMetal2 grid must cross the straps and land TopVia2 on each one it crosses, so that the straps are fed along their length and not only at the ring. With only the ring fed, the north and south sides of the ring would carry the whole current, about 4% of drop.
 
-Sign-off's static analysis, with the straps fed where TopMetal2 crosses them, gives 0.105% (1.26 mV) of drop inside the base revision at 69.0 mW of workload power, and 0.145% (1.74 mV) inside the shrunk revision at 69.1 mW (typical corner, run 034). The chip adds this to its own grid's drop against its budget.
+Sign-off's static analysis, with the straps fed where TopMetal2 crosses them, gives 0.105% (1.26 mV) of drop inside the base revision at 69.1 mW of workload power, and 0.129% (1.55 mV) inside the shrunk revision at 69.2 mW (typical corner, run 036). The chip adds this to its own grid's drop against its budget.
 
 Clocks
 ------
@@ -67,7 +67,7 @@ Clocks
      - 40 ns (25 MHz)
      - Scan shift and capture.
 
-The chip balances its clock network at 3.0 ns, and no clock pin of the block may arrive later. The table gives the insertion delay from the ``clk`` pin as ``make check-insertion`` measures it on the final database and the SPEF extracted from it at each corner. ``make insertion-table`` writes the table into insertion.rst from both revisions' reports, and names there the database each report was measured on. The table holds run 034's figures, release 1.3's release run.
+The chip balances its clock network at 3.0 ns, and no clock pin of the block may arrive later. The table gives the insertion delay from the ``clk`` pin as ``make check-insertion`` measures it on the final database and the SPEF extracted from it at each corner. ``make insertion-table`` writes the table into insertion.rst from both revisions' reports, and names there the database each report was measured on. The table holds run 036's figures, release 1.4's release build.
 
 .. include:: insertion.rst
 
@@ -147,18 +147,25 @@ A metal-only change follows these rules.
 - The revision in ID bits 7:0 is set by moving a bit's wire between the two tie cells of its pair (``u_axi_regs.u_revision.g_bit[N].u_high`` and ``.u_low``), which abut. Releases 1.0 and 1.1 read 0x01, release 1.2 reads 0x02 and release 1.3 0x03.
 - The change is signed off with its own configuration, whose ``[frozen]`` table starts from the released database and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``, with ``layers = ["TopVia1", "TopMetal1"]``.
 
-Each revision's islands, from the final databases of run 034 (``make spare-table``), follow.
+Each revision's islands, from the final databases of run 036 (``make spare-table``), follow.
 
 .. include:: spares_wagtail.rst
 
 .. include:: spares_wagtail_shrink.rst
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's netlist function, ports, outlines and pins, laid out again. Release 1.3's GDS breaks the antenna ratio on SRAM address nets once the SRAMs' own gates and wire are counted, which the SRAMs' LEFs hide from the router and from sign-off (design_review.rst, R9-1). Release 1.4 has an ``sg13g2_antennanp`` beside every SRAM input that logic or the clock tree drives and beside every capture flop that an SRAM output drives, 784 or more in each revision, and the tie cell of every tied-off SRAM input beside its pin. The kit's antenna deck, made strict so that a driver or diode counts only from the metal that joins it, finds no marker in either GDS with the SRAMs' layouts in it (``make check-antenna-strict``, run 036). Every mask layer is new, since the diodes and the moved tie cells change placement and routing. The LEFs are byte for byte release 1.3's; the timing models, netlists, SPEF and SDCs are new. ID still reads revision 0x03, so the ID register does not tell release 1.3 from release 1.4. The scan stage takes the same inputs as release 1.3's, but the final netlist has new cells, so test patterns must be generated from release 1.4's netlist; their fault coverage was not measured.
+
+The diodes put the utilization of both revisions above the plan's band, 48.57% and 55.66% against 48 and 55 +/- 0.5%, which the floorplan check of the routed database fails. The outlines and every other floorplan item are unchanged.
+
 Release 1.3
 -----------
 
-Release 1.3 keeps release 1.2's function and mends two faults at the ports (README.rst lists them, interface.rst gives the rules). The base layers of both revisions are built again from the RTL, so every mask layer is new, and ID reads revision 0x03 from the revision field's tie cells. The views, tables and figures in this document are release 1.3's, from its release run (run 034).
+Release 1.3 keeps release 1.2's function and mends two faults at the ports (README.rst lists them, interface.rst gives the rules). The base layers of both revisions are built again from the RTL, so every mask layer is new, and ID reads revision 0x03 from the revision field's tie cells. Release 1.3's views, tables and figures are at commit ff851f3.
 
-The hand-off SDCs count the port budgets from the register that sign-off counts from. The flow writes them after the final SPEF of the slow and the fast corner is read, because the SDC picks each budget's reference register from the clock arrivals when it is read, and ``make check-sdc-reference`` fails when a named register lies more than 10 ps from any corner's mean arrival. In run 034 every named register lay within 2.9 ps of the mean, in both revisions, modes and corners. Release 1.2's func.sdc counted the shrunk revision's budgets from a register 141.5 ps after the mean (runs/029), so every ``clk`` output budget and every ``clk`` input's hold in it was that much looser than the specification's.
+The hand-off SDCs count the port budgets from the register that sign-off counts from. The flow writes them after the final SPEF of the slow and the fast corner is read, because the SDC picks each budget's reference register from the clock arrivals when it is read, and ``make check-sdc-reference`` fails when a named register lies more than 10 ps from any corner's mean arrival. In run 034 every named register lay within 2.9 ps of the mean, in both revisions, modes and corners, and in run 036 within 2.4 ps. Release 1.2's func.sdc counted the shrunk revision's budgets from a register 141.5 ps after the mean (runs/029), so every ``clk`` output budget and every ``clk`` input's hold in it was that much looser than the specification's.
 
 The scan chains are stitched again, so the flops' order in each chain differs from release 1.2's, and test patterns must be generated again from release 1.3's netlist (views/REVISION/REVISION.v from the build). Their fault coverage was not measured.
 
@@ -171,7 +178,7 @@ The figures of the current release come from its release run's record, runs/sign
 
 .. include:: figures.rst
 
-``make views`` builds the views of both revisions, and ``make check-views`` reads each back (run 034).
+``make views`` builds the views of both revisions, and ``make check-views`` reads each back (run 036).
 
 Pins
 ----

@@ -207,7 +207,7 @@ Size
 Floorplan
 ---------
 
-Utilization is the routed standard-cell area (no fill or decap) over the placeable area, which is the core minus the macro footprints. Sign-off's own ``utilisation_pct`` counts the macros, so a project script measures ours. The macros cover 8 x 416.64 x 191.34 + 2 x 702.83 x 136.97 = 830,300 um2.
+Utilization is the routed standard-cell area (no fill or decap) over the placeable area, which is the core minus the macro footprints. Sign-off's own ``utilisation_pct`` counts the macros, so a project script measures ours. The macros cover 8 x 416.64 x 191.34 + 2 x 702.83 x 136.97 = 830,300 um2. The diodes at the macros' pins (Routing and ECO below) count as standard cells: their 784 ``sg13g2_antennanp`` take 4,267 um2 in each revision, and in release 1.4 (run 036) the base reads 48.57% and the shrunk revision 55.66%, above the bands of 48 +/- 0.5 and 55 +/- 0.5% that the floorplan check holds. The outlines are the specification's and stay as they are, so the check fails and the miss is listed (design_review.rst, R9-1).
 
 Outline
 ~~~~~~~
@@ -338,9 +338,11 @@ Routing and ECO
 
 Global routing and its repair form one stage (5_1_grt.odb), and detailed routing with antenna repair and fill another (5_route.odb). Port nets keep the default routing rule, because the tree builder's double spacing on the ``clk`` root cannot leave a pin that stands one track from its neighbours.
 
-The last repairs run as an ECO stage on the routed database (flow/lib/eco.tcl), in four rounds. Each round's parasitics are extracted the way sign-off extracts them: the kit's OpenRCX rules, the technology LEF's cut resistances, and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The platform's own rules read 0.36 ns more setup slack than sign-off did in run 012, while this extraction gives sign-off's figure.
+The macros' LEFs give each pin's gate area and partial metal area on Metal2 alone, so the router's antenna check (``check_antennas``) and sign-off's ``antenna`` count neither the SRAM's own wire behind an input pin, up to 41% of the ratio limit of 200, nor a Metal3 or Metal4 run that reaches the pin before its driver joins the net from a higher layer. Between its repairs and its legalization, the global-route stage therefore puts an ``sg13g2_antennanp`` outside the halo under every macro input that a logic cell or the clock tree drives (468 pins) and beside every gate that a macro output drives (the 320 capture flops), whether or not the present route needs it, since a new route moves such a fault to another net. The 1,396 inputs that are tied off have no diode: tie repair gives each its own tie cell, whose output diffusion joins the net from Metal1, and every tie cell more than 10 um from its pin moves beside it in the same step. Each ECO round gives a diode to a macro pin that its buffers moved onto a new net (flow/lib/routing.tcl, ``macro_diodes``). ``make signoff`` runs the kit's antenna deck, made strict at run time, on each revision's GDS with the macros' layouts in it: a driver or diode counts only from the metal that joins it, an Ant.b ratio of at most 220 may stand, and any other marker fails (``check-antenna-strict``, with a failing case). The 784 diodes of each revision count in its utilization (Floorplan above).
 
-The first round splits every clock driver with more than 8 loads and runs the resizer's design, setup and hold repairs. A net that the resizer adds has no parasitics until it is routed, because the SPEF cannot be mixed with the router's estimates, so the first round's new buffers can end up on long wires that it never saw. The second round, on a fresh extraction, therefore resizes cells for setup and buffers only what still breaks a slew or capacitance limit, with ``sg13g2_buf_4`` as the smallest buffer. The resizer takes delay cells for buffers too, so the second round bars them as well: in run 026 it split the shrunk revision's reset fan-out with an ``sg13g2_dlygate4sd3_1``, which drove 0.255 pF of routed wire and left recovery at -1.080 ns (runs/027). Sizing cannot mend a gate that has no larger size and drives a long wire, so before it the second round puts an ``sg13g2_buf_4`` beside the driver of every combinational stage slower than 0.5 ns on the worst path to each endpoint that fails setup. The buffer then drives the whole wire, and the next extraction times it. A driver that still breaks one then gets an ``sg13g2_buf_8`` beside it (the flow finds a register's pin under its escaped bus brackets, and stops on a reported pin that it cannot find; before run 027 such pins were passed over, which left a capture register at 368 fF against 300), and an input port net that drives a hold delay cell more than 100 um from its pin gets a port buffer in front of that cell. The south pins sit at the end of a 190 um gap without rows, and a delay cell's small input gate at the end of that much Metal2 breaks the antenna ratio. The third round buffers the drivers of what the second round's reroute put over a limit, as the second does, and otherwise repairs only hold, which the second round's driver buffers can take from a path into an SRAM input. A fourth round repairs hold alone on the third round's extracted layout, because a driver buffer of the third round has no parasitics on its new net until that is routed, and so the third round's own hold repair cannot judge its path (run 033). Each round reroutes every net whose pins changed or moved. Before its repairs, each round also puts a buffer beside every clock pin whose slew at the slow corner is over 100 ps. Legalization after the tree can leave a register on the far side of a macro from its clock buffer, and in run 016 one such pin read 186 ps at the typical corner against sign-off's 150 ps.
+The last repairs run as an ECO stage on the routed database (flow/lib/eco.tcl), in four rounds, and a limits round ends it. Each round's parasitics are extracted the way sign-off extracts them: the kit's OpenRCX rules, the technology LEF's cut resistances, and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The platform's own rules read 0.36 ns more setup slack than sign-off did in run 012, while this extraction gives sign-off's figure.
+
+The first round splits every clock driver with more than 8 loads and runs the resizer's design, setup and hold repairs. A net that the resizer adds has no parasitics until it is routed, because the SPEF cannot be mixed with the router's estimates, so the first round's new buffers can end up on long wires that it never saw. The second round, on a fresh extraction, therefore resizes cells for setup and buffers only what still breaks a slew or capacitance limit, with ``sg13g2_buf_4`` as the smallest buffer. The resizer takes delay cells for buffers too, so the second round bars them as well: in run 026 it split the shrunk revision's reset fan-out with an ``sg13g2_dlygate4sd3_1``, which drove 0.255 pF of routed wire and left recovery at -1.080 ns (runs/027). Sizing cannot mend a gate that has no larger size and drives a long wire, so before it the second round puts an ``sg13g2_buf_4`` beside the driver of every combinational stage slower than 0.5 ns on the worst path to each endpoint that fails setup. The buffer then drives the whole wire, and the next extraction times it. A driver that still breaks one then gets an ``sg13g2_buf_8`` beside it (the flow finds a register's pin under its escaped bus brackets, and stops on a reported pin that it cannot find; before run 027 such pins were passed over, which left a capture register at 368 fF against 300), and an input port net that drives a hold delay cell more than 100 um from its pin gets a port buffer in front of that cell. The south pins sit at the end of a 190 um gap without rows, and a delay cell's small input gate at the end of that much Metal2 breaks the antenna ratio. The third round buffers the drivers of what the second round's reroute put over a limit, as the second does, and otherwise repairs only hold, which the second round's driver buffers can take from a path into an SRAM input. A fourth round repairs hold alone on the third round's extracted layout, because a driver buffer of the third round has no parasitics on its new net until that is routed, and so the third round's own hold repair cannot judge its path (run 033). A fifth round, the limits round (flow/lib/eco_limits.tcl), buffers on round 4's extracted layout every driver whose net still breaks a slew or capacitance limit, with an ``sg13g2_buf_8`` beside the driver, because round 3's reroute can put a net over a limit that round 4 does not buffer (run 035: the shrunk revision's ``u_store_l3_even`` ``A_DOUT[13]`` at 66.65 fF against the SRAM's 64 fF). It repairs no hold, and where no net breaks a limit it changes nothing. It writes the final database and views. Each round reroutes every net whose pins changed or moved. Before its repairs, each round also puts a buffer beside every clock pin whose slew at the slow corner is over 100 ps. Legalization after the tree can leave a register on the far side of a macro from its clock buffer, and in run 016 one such pin read 186 ps at the typical corner against sign-off's 150 ps.
 
 Every stage runs through flow/stage.sh, which removes the stage's outputs first and fails the stage when the tool fails or leaves an output unwritten, so a tool that exits early cannot pass on an older database. The insertion check and the timing models read the ECO stage's own SPEF, whose recorded database hash must match.
 
@@ -552,6 +554,11 @@ Release 1.3 keeps release 1.2's function and mends two faults at the ports (inte
 - STATUS bit 1 read 0 for two reads while a combined ``bf_start`` waited for the previous pulse to leave. Bit 1 now also counts the start that ``stream_in`` holds (``start_waiting``).
 
 Both changes sit in the west edge's ``bf_ready`` logic, where the shrunk revision had +0.013 ns, and no spare island lies near it, so release 1.3 rebuilds the base layers of both revisions from the RTL rather than changing the metal. The ECO stage has a fourth round, which repairs hold on the third round's extracted layout (Routing and ECO). Release 1.3 uses the floorplans, spare siting and placement settings of release 1.1, so the register file still has no islands of its own and global placement still ends through the placer's divergence guard (design_review.rst, R6-4 and R6-5). The flow now reads the SDC after the parasitics wherever it times port budgets (the ECO rounds, their extraction reports, the repair after the tree and after global route, the insertion check, the timing models and the hand-off SDCs), because the SDC picks each budget's reference register from the clock arrivals when it is read. ``make check-sdc-reference`` holds each register that a hand-off SDC names to within 10 ps of each corner's mean arrival.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's RTL, function, outlines, pins and floorplans, and ID still reads revision 0x03. It mends antenna faults that release 1.3's GDS holds at SRAM inputs, which the macros' LEFs hide from the router's check and from sign-off's (design_review.rst, R9-1). The global-route stage now sets a diode beside each macro pin that can gather such a wire, and moves the tie cells of tied-off macro inputs beside their pins, and ``make signoff`` judges each GDS with the kit's antenna deck made strict (Routing and ECO). Both revisions are built again from the RTL: every stage up to the clock tree takes the same inputs as release 1.3's, and global routing and every stage after it change.
 
 RTL freeze
 ----------

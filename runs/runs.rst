@@ -457,3 +457,25 @@ Each run that decided something, with its record. Timing is setup at the slow co
      - 0
      - base 929,241; shrunk 927,021
      - base 48.3%; shrunk 55.4%
+   * - `035 <035-release-1.4-electrical.rst>`_ first release run of release 1.4, clean clone
+     - 2026-12-28
+     - e5bc327
+     - both to GDS with the macro diodes; strict antenna deck: no marker in either; own checks passed but utilization (base 48.57%, shrunk 55.66%); recording sign-off: base SIGNOFF PASS (``--release`` PASS), shrunk SIGNOFF FAIL (``electrical``: ``A_DOUT[13]`` 66.65 fF against 64)
+     - base +0.109, shrunk +0.136
+     - 0.000
+     - base +0.0727, shrunk +0.0525
+     - 0
+     - 0
+     - base 933,570; shrunk 932,115
+     - base 48.6%; shrunk 55.7%
+   * - `036 <036-release-1.4.rst>`_ release build of release 1.4, run 035's clone pulled to 0062150
+     - 2026-12-28
+     - 0062150
+     - limits round to GDS in both (one buffer in the shrunk revision); strict antenna deck: no marker; own checks passed but utilization; recording sign-off SIGNOFF PASS for both; ``--release``: SIGNOFF PASS for both
+     - base +0.109, shrunk +0.136
+     - 0.000
+     - base +0.0727, shrunk +0.0525
+     - 0
+     - 0
+     - base 933,570; shrunk 932,144
+     - base 48.6%; shrunk 55.7%

@@ -93,7 +93,19 @@ from = ["rst_n", "rst_axi_n"]
 modes = ["shift"]
 reason = "test_mode bypasses reset_sync, so the tester drives the clear pins straight from the reset pins and holds them steady while it shifts"
 
-# Hand-off views
-# views/ holds release 1.3's views. This commit changes the layout, so its
-# release run builds new ones, and they are copied into views/ with their
-# [[rebuilt]] rows after the run; until then no [[rebuilt]] row stands here.
+# Hand-off views, copied from the release run's build into views/ by make views-commit
+[[rebuilt]]
+committed = "views/wagtail/wagtail.lef"
+built = "$build/views/wagtail.lef"
+
+[[rebuilt]]
+committed = "views/wagtail/wagtail_slow.lib"
+built = "$build/views/wagtail_slow.lib"
+
+[[rebuilt]]
+committed = "views/wagtail/wagtail_typ.lib"
+built = "$build/views/wagtail_typ.lib"
+
+[[rebuilt]]
+committed = "views/wagtail/wagtail_fast.lib"
+built = "$build/views/wagtail_fast.lib"
