@@ -23,7 +23,7 @@ Every own step of both revisions passed except the utilization of ``check-final`
    base     FAIL utilization 48.6 % of 1922000 um2, wanted 48 +/- 0.5 %
    shrunk   FAIL utilization 55.7 % of 1674603 um2, wanted 55 +/- 0.5 %
 
-The routed standard-cell areas are 933,570 um2 (48.573%) and 932,144 um2 (55.664%). ``check-final`` stops at the floorplan check, so its GDS check did not run in the make; ``klayout -zz -r flow/check_gds.py`` on each GDS of run 035 gave ``CHECK GDS PASS``, and the base's GDS is the same layout in this run. ``check-antenna-strict`` found no marker in either GDS::
+The routed standard-cell areas are 933,570 um2 (48.573%) and 932,144 um2 (55.664%). ``check-final`` stops at the floorplan check, so its GDS check did not run in the make; ``klayout -zz -r flow/check_gds.py`` on each GDS of this run, after the make, gave ``CHECK GDS PASS`` (no TopMetal2 shape). ``check-antenna-strict`` found no marker in either GDS::
 
    base     PASS antenna_strict: 0 items over the rule, 0 Ant.b items at most 220
    shrunk   PASS antenna_strict: 0 items over the rule, 0 Ant.b items at most 220
